@@ -93,6 +93,7 @@ module acc_alloc #(
   logic [2:0] rel_valid_q;
   logic [2:0][6:0] rel_base_q;
   logic [2:0][2:0] rel_count_q;
+  logic [3:0] release_size;                    // granules released, registered with the releases
 
   logic serve_place;
   logic [G+RUN-2:0] free_pad;
@@ -172,8 +173,12 @@ module acc_alloc #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid_q <= '0;
+      release_size <= '0;
     end else begin
       rel_valid_q <= rel_valid;
+      release_size <= (rel_valid[0] ? {1'b0, rel_count[0]} : 4'd0)
+                    + (rel_valid[1] ? {1'b0, rel_count[1]} : 4'd0)
+                    + (rel_valid[2] ? {1'b0, rel_count[2]} : 4'd0);
     end
     rel_base_q <= rel_base;
     rel_count_q <= rel_count;
@@ -235,28 +240,23 @@ module acc_alloc #(
   // FREE GRANULE COUNT
   // The count follows the map update instead of counting the map. Released runs never overlap each
   // other or a free granule, and a mark lies inside the map plus the returned reserved run, so the
-  // sizes add exactly. The requests select among sums formed without them, since they come late.
-  logic [3:0] release_size;
+  // sizes add exactly. The release size is summed as the releases are registered, and the requests
+  // select among sums formed without them, since they come late.
   logic [7:0] count_released;
-
-  always_comb begin
-    release_size = '0;
-    for (int p = 0; p < 3; p++) begin
-      if (rel_valid_q[p]) begin
-        release_size = release_size + {1'b0, rel_count_q[p]};
-      end
-    end
-  end
+  logic [7:0] count_reserved;
+  logic [7:0] count_placed;
 
   assign count_released = free_count + 8'(release_size);
+  assign count_reserved = count_released - 8'(RUN);
+  assign count_placed = count_released + 8'(RUN) - 8'(place_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 8'(G);
     end else if (reserve) begin
-      free_count <= count_released - 8'(RUN);
+      free_count <= count_reserved;
     end else if (serve_place) begin
-      free_count <= count_released + 8'(RUN) - 8'(place_count);
+      free_count <= count_placed;
     end else begin
       free_count <= count_released;
     end
