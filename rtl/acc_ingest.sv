@@ -34,10 +34,10 @@ module acc_ingest #(
   output logic [acc_pkg::BANKS-1:0] bus_valid,
   output logic [acc_pkg::BANKS-1:0] bus_first,
   output logic [acc_pkg::BANKS-1:0] bus_abort,
-  output logic [7:0] bus_index,
-  output logic [255:0] bus_data,
-  output logic bus_compress,
-  output logic bus_provoking_last,
+  output logic [1:0][7:0] bus_index,          // west and east halves of the row
+  output logic [1:0][255:0] bus_data,
+  output logic [1:0] bus_compress,
+  output logic [1:0] bus_provoking_last,
 
   // EVENTS
   output logic ev_beat,
@@ -332,18 +332,26 @@ module acc_ingest #(
     end
   end
 
-  // Index and data load every cycle, since a bank reads them only with its beat_valid.
   always_ff @(posedge clk) begin
     beat_index <= {head_batch[6:3], head_pair};
-    bus_index <= beat_index;
-    bus_data <= entry_data[read_pointer_last];
-
     if (pop && !same_slot) begin
       slot_compress <= ctrl_compress_q;
       slot_provoking_last <= ctrl_provoking_last_q;
     end
-    bus_compress <= slot_compress;
-    bus_provoking_last <= slot_provoking_last;
+  end
+
+  // Index, data and CTRL have one register for each half of the row, placed among its four banks,
+  // because one register could not reach both ends in a cycle. A half's register loads only with a
+  // beat for one of its banks, which is when the bank reads it.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      if (|bus_valid[4*h+:4]) begin
+        bus_index[h] <= beat_index;
+        bus_data[h] <= entry_data[read_pointer_last];
+        bus_compress[h] <= slot_compress;
+        bus_provoking_last[h] <= slot_provoking_last;
+      end
+    end
   end
 
   // EVENTS
