@@ -34,10 +34,10 @@ module acc_ingest #(
   output logic [acc_pkg::BANKS-1:0] bus_valid,
   output logic [acc_pkg::BANKS-1:0] bus_first,
   output logic [acc_pkg::BANKS-1:0] bus_abort,
-  output logic [1:0][7:0] bus_index,          // west and east halves of the row
-  output logic [1:0][255:0] bus_data,
-  output logic [1:0] bus_compress,
-  output logic [1:0] bus_provoking_last,
+  output logic [7:0] bus_index,                // for the bus registers of the halves
+  output logic [255:0] bus_data,
+  output logic bus_compress,
+  output logic bus_provoking_last,
 
   // EVENTS
   output logic ev_beat,
@@ -317,7 +317,8 @@ module acc_ingest #(
 
   // INGEST BUS
   // The beat flags leave here for a transport register next to each bank. Index, data and CTRL
-  // take their extra cycle here instead, so that they reach the banks with the flags.
+  // take their extra cycle here and in the bus register of each half of the row, so that they
+  // reach the banks with the flags.
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
       if (!rst_n) begin
@@ -340,19 +341,10 @@ module acc_ingest #(
     end
   end
 
-  // Index, data and CTRL have one register for each half of the row, placed among its four banks,
-  // because one register could not reach both ends in a cycle. A half's register loads only with a
-  // beat for one of its banks, which is when the bank reads it.
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    always_ff @(posedge clk) begin
-      if (|bus_valid[4*h+:4]) begin
-        bus_index[h] <= beat_index;
-        bus_data[h] <= entry_data[read_pointer_last];
-        bus_compress[h] <= slot_compress;
-        bus_provoking_last[h] <= slot_provoking_last;
-      end
-    end
-  end
+  assign bus_index = beat_index;
+  assign bus_data = entry_data[read_pointer_last];
+  assign bus_compress = slot_compress;
+  assign bus_provoking_last = slot_provoking_last;
 
   // EVENTS
   always_ff @(posedge clk) begin

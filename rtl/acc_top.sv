@@ -149,10 +149,14 @@ module acc_top #(
   logic [BANKS-1:0] beat_valid;
   logic [BANKS-1:0] beat_first;
   logic [BANKS-1:0] beat_abort;
-  logic [1:0][7:0] bus_index;                  // west and east halves
-  logic [1:0][255:0] bus_data;
-  logic [1:0] bus_compress;
-  logic [1:0] bus_provoking_last;
+  logic [7:0] bus_index;
+  logic [255:0] bus_data;
+  logic bus_compress;
+  logic bus_provoking_last;
+  logic [1:0][7:0] half_index;                 // west and east halves of the row
+  logic [1:0][255:0] half_data;
+  logic [1:0] half_compress;
+  logic [1:0] half_provoking_last;
 
   // ALLOCATION
   logic [BANKS-1:0] rsv_valid;
@@ -266,11 +270,26 @@ module acc_top #(
     .ev_order            (ev_order)
   );
 
+  // BUS REGISTERS OF THE HALVES
+  // One register could not reach both ends of the row in a cycle, so each half has its own,
+  // placed among its four banks. It loads only with a beat for one of them, which is when the
+  // bank reads it.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      if (|bus_valid[4*h+:4]) begin
+        half_index[h] <= bus_index;
+        half_data[h] <= bus_data;
+        half_compress[h] <= bus_compress;
+        half_provoking_last[h] <= bus_provoking_last;
+      end
+    end
+  end
+
   // ALLOCATORS
   for (genvar k = 0; k < BANKS; k++) begin : g_alloc
     // The beat flags are registered again beside the bank, and the allocator registers its own copy
-    // of the first-beat flag. Index, data and CTRL are delayed at the ingest to stay aligned, in one
-    // register for each half of the row.
+    // of the first-beat flag. Index, data and CTRL are delayed to stay aligned, in the register of
+    // each half of the row.
     always_ff @(posedge clk) begin
       if (!alloc_rst_n[k]) begin
         beat_valid[k] <= 1'b0;
@@ -428,13 +447,13 @@ module acc_top #(
   acc_bank u_bank0 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[0]),
-    .ctrl_compress       (bus_compress[0]),
-    .ctrl_provoking_last (bus_provoking_last[0]),
+    .ctrl_compress       (half_compress[0]),
+    .ctrl_provoking_last (half_provoking_last[0]),
     .beat_valid          (beat_valid[0]),
     .beat_first          (beat_first[0]),
     .beat_abort          (beat_abort[0]),
-    .beat_index          (bus_index[0]),
-    .beat_data           (bus_data[0]),
+    .beat_index          (half_index[0]),
+    .beat_data           (half_data[0]),
     .rsv_valid           (rsv_valid[0]),
     .rsv_base            (rsv_base[0]),
     .place_valid         (place_valid[0]),
@@ -475,13 +494,13 @@ module acc_top #(
   acc_bank u_bank1 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[1]),
-    .ctrl_compress       (bus_compress[0]),
-    .ctrl_provoking_last (bus_provoking_last[0]),
+    .ctrl_compress       (half_compress[0]),
+    .ctrl_provoking_last (half_provoking_last[0]),
     .beat_valid          (beat_valid[1]),
     .beat_first          (beat_first[1]),
     .beat_abort          (beat_abort[1]),
-    .beat_index          (bus_index[0]),
-    .beat_data           (bus_data[0]),
+    .beat_index          (half_index[0]),
+    .beat_data           (half_data[0]),
     .rsv_valid           (rsv_valid[1]),
     .rsv_base            (rsv_base[1]),
     .place_valid         (place_valid[1]),
@@ -522,13 +541,13 @@ module acc_top #(
   acc_bank u_bank2 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[2]),
-    .ctrl_compress       (bus_compress[0]),
-    .ctrl_provoking_last (bus_provoking_last[0]),
+    .ctrl_compress       (half_compress[0]),
+    .ctrl_provoking_last (half_provoking_last[0]),
     .beat_valid          (beat_valid[2]),
     .beat_first          (beat_first[2]),
     .beat_abort          (beat_abort[2]),
-    .beat_index          (bus_index[0]),
-    .beat_data           (bus_data[0]),
+    .beat_index          (half_index[0]),
+    .beat_data           (half_data[0]),
     .rsv_valid           (rsv_valid[2]),
     .rsv_base            (rsv_base[2]),
     .place_valid         (place_valid[2]),
@@ -569,13 +588,13 @@ module acc_top #(
   acc_bank u_bank3 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[3]),
-    .ctrl_compress       (bus_compress[0]),
-    .ctrl_provoking_last (bus_provoking_last[0]),
+    .ctrl_compress       (half_compress[0]),
+    .ctrl_provoking_last (half_provoking_last[0]),
     .beat_valid          (beat_valid[3]),
     .beat_first          (beat_first[3]),
     .beat_abort          (beat_abort[3]),
-    .beat_index          (bus_index[0]),
-    .beat_data           (bus_data[0]),
+    .beat_index          (half_index[0]),
+    .beat_data           (half_data[0]),
     .rsv_valid           (rsv_valid[3]),
     .rsv_base            (rsv_base[3]),
     .place_valid         (place_valid[3]),
@@ -616,13 +635,13 @@ module acc_top #(
   acc_bank u_bank4 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[4]),
-    .ctrl_compress       (bus_compress[1]),
-    .ctrl_provoking_last (bus_provoking_last[1]),
+    .ctrl_compress       (half_compress[1]),
+    .ctrl_provoking_last (half_provoking_last[1]),
     .beat_valid          (beat_valid[4]),
     .beat_first          (beat_first[4]),
     .beat_abort          (beat_abort[4]),
-    .beat_index          (bus_index[1]),
-    .beat_data           (bus_data[1]),
+    .beat_index          (half_index[1]),
+    .beat_data           (half_data[1]),
     .rsv_valid           (rsv_valid[4]),
     .rsv_base            (rsv_base[4]),
     .place_valid         (place_valid[4]),
@@ -663,13 +682,13 @@ module acc_top #(
   acc_bank u_bank5 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[5]),
-    .ctrl_compress       (bus_compress[1]),
-    .ctrl_provoking_last (bus_provoking_last[1]),
+    .ctrl_compress       (half_compress[1]),
+    .ctrl_provoking_last (half_provoking_last[1]),
     .beat_valid          (beat_valid[5]),
     .beat_first          (beat_first[5]),
     .beat_abort          (beat_abort[5]),
-    .beat_index          (bus_index[1]),
-    .beat_data           (bus_data[1]),
+    .beat_index          (half_index[1]),
+    .beat_data           (half_data[1]),
     .rsv_valid           (rsv_valid[5]),
     .rsv_base            (rsv_base[5]),
     .place_valid         (place_valid[5]),
@@ -710,13 +729,13 @@ module acc_top #(
   acc_bank u_bank6 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[6]),
-    .ctrl_compress       (bus_compress[1]),
-    .ctrl_provoking_last (bus_provoking_last[1]),
+    .ctrl_compress       (half_compress[1]),
+    .ctrl_provoking_last (half_provoking_last[1]),
     .beat_valid          (beat_valid[6]),
     .beat_first          (beat_first[6]),
     .beat_abort          (beat_abort[6]),
-    .beat_index          (bus_index[1]),
-    .beat_data           (bus_data[1]),
+    .beat_index          (half_index[1]),
+    .beat_data           (half_data[1]),
     .rsv_valid           (rsv_valid[6]),
     .rsv_base            (rsv_base[6]),
     .place_valid         (place_valid[6]),
@@ -757,13 +776,13 @@ module acc_top #(
   acc_bank u_bank7 (
     .clk                 (clk),
     .rst_n               (bank_rst_n[7]),
-    .ctrl_compress       (bus_compress[1]),
-    .ctrl_provoking_last (bus_provoking_last[1]),
+    .ctrl_compress       (half_compress[1]),
+    .ctrl_provoking_last (half_provoking_last[1]),
     .beat_valid          (beat_valid[7]),
     .beat_first          (beat_first[7]),
     .beat_abort          (beat_abort[7]),
-    .beat_index          (bus_index[1]),
-    .beat_data           (bus_data[1]),
+    .beat_index          (half_index[1]),
+    .beat_data           (half_data[1]),
     .rsv_valid           (rsv_valid[7]),
     .rsv_base            (rsv_base[7]),
     .place_valid         (place_valid[7]),
