@@ -98,13 +98,16 @@ module acc_alloc #(
   logic serve_place;
   logic [G+RUN-2:0] free_pad;
   logic [G-1:0] fit_worst;
+  logic [G-1:0] reserve_first;
+  logic [G-1:0] reserve_mark;
   logic [G-1:0] reserved_run;
-  logic [2:0] search_count;
-  logic [G+RUN-2:0] search_pad;
-  logic [RUN-1:0][G-1:0] fit_length;
-  logic [G-1:0] fit;
-  logic [G-1:0] first;
-  logic [G-1:0] mark;
+  logic [G+RUN-2:0] place_pad;
+  logic [RUN-1:0][G-1:0] place_fit;            // by size, one granule first
+  logic [RUN-1:0][G-1:0] place_first;
+  logic [RUN-1:0][G-1:0] place_run;
+  logic [RUN-1:0][6:0] place_index;
+  logic [G-1:0] place_mark;
+  logic [6:0] place_found;
   logic [G-1:0] released;
   logic [G-1:0] free_next;
 
@@ -134,35 +137,44 @@ module acc_alloc #(
   end
 
   // FIRST-FIT SEARCH
-  // One search serves both requests, since a reservation takes the cycle whenever both come. A
-  // reservation looks for a worst-case run in the map, a re-placement for its exact size with its
-  // own reserved run counted as free.
-  assign reserved_run = run_mask(place_base, 3'(RUN));
-  assign search_count = reserve ? 3'(RUN) : place_count;
-  assign search_pad = {{(RUN-1){1'b0}}, free_map | (reserve ? '0 : reserved_run)};
+  // A reservation looks for a worst-case run in the map. A re-placement looks for its exact size
+  // with its own reserved run counted as free, for every size at once, and its size picks the
+  // result last, because the size and the run come late from the bank.
+  assign reserve_first = first_one(fit_worst);
 
-  for (genvar i = 0; i < G; i++) begin : g_fit
-    for (genvar l = 1; l <= RUN; l++) begin : g_length
-      assign fit_length[l-1][i] = &search_pad[i +: l];
+  always_comb begin
+    reserve_mark = '0;
+    for (int s = 0; s < RUN; s++) begin
+      reserve_mark = reserve_mark | (reserve_first << s);
     end
   end
 
-  always_comb begin
-    fit = fit_length[0];
-    for (int l = 2; l <= RUN; l++) begin
-      if (search_count == 3'(l)) begin
-        fit = fit_length[l-1];
+  assign reserved_run = run_mask(place_base, 3'(RUN));
+  assign place_pad = {{(RUN-1){1'b0}}, free_map | reserved_run};
+
+  for (genvar l = 1; l <= RUN; l++) begin : g_size
+    for (genvar i = 0; i < G; i++) begin : g_fit
+      assign place_fit[l-1][i] = &place_pad[i +: l];
+    end
+
+    assign place_first[l-1] = first_one(place_fit[l-1]);
+    assign place_index[l-1] = encode(place_first[l-1]);
+
+    always_comb begin
+      place_run[l-1] = '0;
+      for (int s = 0; s < l; s++) begin
+        place_run[l-1] = place_run[l-1] | (place_first[l-1] << s);
       end
     end
   end
 
-  assign first = first_one(fit);
-
   always_comb begin
-    mark = '0;
-    for (int s = 0; s < RUN; s++) begin
-      if (3'(s) < search_count) begin
-        mark = mark | (first << s);
+    place_mark = '0;
+    place_found = place_index[0];
+    for (int l = 1; l <= RUN; l++) begin
+      if (place_count == 3'(l)) begin
+        place_mark = place_run[l-1];
+        place_found = place_index[l-1];
       end
     end
   end
@@ -197,9 +209,9 @@ module acc_alloc #(
   always_comb begin
     free_next = free_map | released;
     if (reserve) begin
-      free_next = free_next & ~mark;
+      free_next = free_next & ~reserve_mark;
     end else if (serve_place) begin
-      free_next = (free_next | reserved_run) & ~mark;
+      free_next = (free_next | reserved_run) & ~place_mark;
     end
   end
 
@@ -218,10 +230,10 @@ module acc_alloc #(
       rsv_valid <= reserve;
       place_done <= serve_place;
       if (reserve) begin
-        rsv_base <= encode(first);
+        rsv_base <= encode(reserve_first);
       end
       if (serve_place) begin
-        place_new_base <= encode(first);
+        place_new_base <= place_found;
       end
     end
   end
@@ -268,7 +280,8 @@ module acc_alloc #(
       assert (|fit_worst) else $error("acc_alloc: no run for a reservation");
     end
     if (rst_n && serve_place) begin
-      assert (|fit) else $error("acc_alloc: no run for a re-placement");
+      assert (place_count >= 3'd1 && place_count <= 3'(RUN)) else $error("acc_alloc: re-placement size out of range");
+      assert (|place_mark) else $error("acc_alloc: no run for a re-placement");
     end
     if (rst_n) begin
       assert (((free_map | (serve_place ? reserved_run : '0)) & released) == '0)
