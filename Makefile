@@ -14,15 +14,12 @@ include $(sort $(wildcard mk/*.mk))
 
 all: handoff
 
-# The bank's views are built; the top has no clock tree, routing or views yet, so the hand-off stops there.
-handoff: bank-views top-place
-	@echo "handoff: acc_top stops at placement; its clock tree, routing, GDS and views are not in the flow yet"
-	@exit 1
+handoff: bank-views top-views
 
 signoff: signoff-bank signoff-top own-checks
 
 signoff-bank: bank-views
 	signoff run signoff/acc_bank.toml -j 8 --out build/signoff/acc_bank
 
-signoff-top: top-place
+signoff-top: top-views
 	signoff run signoff/acc_top.toml -j 8 --out build/signoff/acc_top

@@ -14,26 +14,27 @@ TOP_ORFS = cd $(TOP_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
              DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=. NUM_CORES=4 \
              DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(TOP_BANK_DIR)
 
-# A stage reruns when the hash of its inputs, the settings above and the stamp of the stage before it change.
-# stage name, input files, earlier stamp, commands
+# A stage reruns when its inputs change in content: its files, the settings of config.mk up to its own section,
+# the cells barred above and the stamp of the stage before it.
+# stage name, next section of config.mk, input files, earlier stamp, commands
 define top_stage
 	@mkdir -p $(TOP_WORK)/stamps
-	@hash=$$( { cat $(2) $(3) $(PROJECT_DIR)/mk/flow_top.mk; echo '$(TOP_DONT_USE)'; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sed '/^# $(2)$$/,$$d' $(TOP_FLOW)/config.mk; cat $(3) $(4); echo '$(TOP_DONT_USE)'; } | sha256sum | cut -c1-64 ); \
 	if [ "$$(cat $(TOP_WORK)/stamps/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "top-$(1): inputs unchanged"; \
 	else \
 	  rm -f $(TOP_WORK)/stamps/$(1) && \
-	  ( $(4) ) && \
+	  ( $(5) ) && \
 	  echo "$$hash" > $(TOP_WORK)/stamps/$(1); \
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-bank-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-bank-views
 
 # Synthesis takes its clock period from config.mk. The constraints enter the database at the
 # start of the floorplan stage, so a change to them reruns that stage and not synthesis.
 top-synth: kit
-	$(call top_stage,synth,$(PROJECT_DIR)/design.json $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl,$(KIT_STAMP),$(TOP_ORFS) do-yosys-canonicalize do-yosys)
+	$(call top_stage,synth,FLOORPLAN,$(PROJECT_DIR)/design.json $(TOP_RTL) $(TOP_FLOW)/synth_canonicalize.tcl,$(KIT_STAMP),$(TOP_ORFS) do-yosys-canonicalize do-yosys)
 
 # The banks' abstract and timing views are written by the bank flow. Synthesis needs none of
 # them, so the netlist is read into the database at the start of the floorplan stage.
@@ -43,10 +44,28 @@ top-bank-views:
 	done
 
 top-floorplan: top-synth top-bank-views
-	$(call top_stage,floorplan,$(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc $(TOP_FLOW)/post_synth.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan)
+	$(call top_stage,floorplan,PLACEMENT,$(addprefix $(TOP_FLOW)/,func.sdc post_synth.tcl outline.tcl floorplan.tcl \
+	  post_floorplan.tcl pdn.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_FLOW)/config.mk,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) do-place)
+	$(call top_stage,place,CLOCK TREE,$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/post_place.tcl \
+	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) do-place)
+
+top-cts: top-place
+	$(call top_stage,cts,ROUTING,$(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl) \
+	  $(PROJECT_DIR)/scripts/top_clock_report.tcl,$(TOP_WORK)/stamps/place,$(TOP_ORFS) do-cts)
+
+top-route: top-cts
+	$(call top_stage,route,FINISHING,,$(TOP_WORK)/stamps/cts,$(TOP_ORFS) do-route)
+
+top-final: top-route
+	$(call top_stage,final,VIEWS,$(TOP_FLOW)/final_report.tcl $(TOP_BANK_DIR)/6_final.gds,$(TOP_WORK)/stamps/route,$(TOP_ORFS) do-final do-gds)
+
+# Each corner's timing view is written in a session of its own.
+TOP_VIEWS = run RUN_SCRIPT=$(TOP_FLOW)/views.tcl
+top-views: top-final
+	$(call top_stage,views,,$(TOP_FLOW)/views.tcl,$(TOP_WORK)/stamps/final,$(TOP_ORFS) $(TOP_VIEWS) \
+	  CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow && $(TOP_ORFS) $(TOP_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast)
 
 # WITHDRAWN SHAPE
 WITHDRAWN_CHECKED += $(TOP_RESULTS)/1_2_yosys.v

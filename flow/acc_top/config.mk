@@ -3,7 +3,7 @@ export PLATFORM = asap7
 
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
-BANK_VIEWS := $(PROJECT_DIR)/build/acc_bank/results/asap7/acc_bank/base
+BANK_VIEWS ?= $(PROJECT_DIR)/build/acc_bank/results/asap7/acc_bank/base
 
 # The kit copy lacks the withdrawn SRAM shape, so nothing can pick it up.
 export PLATFORM_DIR = $(PROJECT_DIR)/build/kit/asap7
@@ -43,6 +43,17 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# SCAN
+# Flops become scan flops after the floorplan, where the placement regions are also drawn, and
+# are stitched by location once globally placed: four core chains and the APB chain.
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS_CORE = 4
+export SCAN_FIRST_BIT_CORE = 32
+export SCAN_CHAINS_APB = 1
+export SCAN_FIRST_BIT_APB = 36
+
 # ROUTING LAYERS
 # Banks block M1 to M6, so M7 is the only vertical layer over them.
 export MIN_ROUTING_LAYER = M2
@@ -52,6 +63,26 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
-# FINAL REPORT
+# CLOCK TREE
+# The tree builder balances the banks' clock pins against the insertion delay in their views.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
+export TOP_CLOCK_REPORT = $(PROJECT_DIR)/scripts/top_clock_report.tcl
+export TOP_BANK_LIB_slow = $(BANK_VIEWS)/acc_bank_slow.lib
+export TOP_BANK_LIB_fast = $(BANK_VIEWS)/acc_bank_fast.lib
+
+# ROUTING
+# The ASAP7 technology LEF has no antenna rules, so antenna repair has nothing to act on.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_REPORT_METRICS = 1
+
+# FINISHING
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds

@@ -53,13 +53,30 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN PORTS
-# The chains' serial ports carry nothing while scan enable is low, and they have no budget in
-# this mode. Like the resets, they are bounded to one core period without a hold check, and
-# mode shift times them against their budget.
-set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 943 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+# With scan enable held low no flop captures SI, and the chip reads scan_out only in mode shift,
+# so the serial ports carry nothing in this mode and any delay on them is safe. They are timed as
+# ports of their chain's clock, and the core chains over two cycles, since a bank's chain crosses
+# up to 1 mm of the row to the west edge. Mode shift times them against their budget.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 36} {incr bit} {
+  lappend core_scan_in [get_ports "scan_in\[$bit\]"]
+  lappend core_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core_outside -max 0 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+# Two cycles for the core chains' serial ports, which scan enable leaves unobserved in this mode.
+set_multicycle_path 2 -setup -from $core_scan_in
+set_multicycle_path 1 -hold -from $core_scan_in
+set_multicycle_path 2 -setup -to $core_scan_out
+set_multicycle_path 1 -hold -to $core_scan_out
+
+set_input_delay {*}$apb_outside -max 0 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$apb_outside -max 0 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 
 # APB CROSSING
 # The bridge hands requests and answers across through two-flop synchronizers, and the

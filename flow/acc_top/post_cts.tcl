@@ -1,0 +1,21 @@
+# CONSTRAINTS WITH THE TREE
+# Port budgets follow the tree, so the constraints are read again once it is built. The flow
+# leaves the test controls free, so that the shift paths get hold repair too.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+source $::env(TOP_CLOCK_REPORT)

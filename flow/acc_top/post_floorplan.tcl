@@ -1,0 +1,70 @@
+source $::env(SCAN_SWAP_TCL)
+
+# STRIP GEOMETRY
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round(1.08 * $dbu)}]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acc_bank"} {
+    lappend banks [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }]
+set first_box [[lindex $banks 0] getBBox]
+set bank_top [expr {[$first_box yMax] + $halo}]
+set north_top [$core yMax]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# REGIONS
+# Each allocator stands in the north strip over its own bank, whose release and placement pins
+# face it, and the ingest at the centre beside the north pins. Without the regions the placer
+# spread both into the channels and the south strip, hundreds of microns from their pins.
+# Instance names keep the netlist's escapes, so members are found by literal name prefixes.
+proc add_region {name boxes prefixes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "regions: no instance starts with $prefixes for $name"
+  }
+  puts "regions: $name holds $count instances"
+}
+
+set ingest_half [expr {round(48.0 * $dbu)}]
+set ingest_x0 [expr {$center_x - $ingest_half}]
+set ingest_x1 [expr {$center_x + $ingest_half}]
+add_region ingest_region [list [list $ingest_x0 $bank_top $ingest_x1 $north_top]] {u_ingest/}
+
+for {set k 0} {$k < [llength $banks]} {incr k} {
+  set box [[lindex $banks $k] getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {$x0 < $ingest_x1 && $x1 > $ingest_x0} {
+    if {$x0 < $ingest_x0} {
+      set x1 [expr {$ingest_x0 - $halo}]
+    } else {
+      set x0 [expr {$ingest_x1 + $halo}]
+    }
+  }
+  add_region alloc${k}_region [list [list $x0 $bank_top $x1 $north_top]] \
+    [list "g_alloc\\\[$k\\\].u_alloc/" "beat_valid\\\[$k\\\]" "beat_first\\\[$k\\\]" "beat_abort\\\[$k\\\]" \
+      "bank_rst_n\\\[$k\\\]"]
+}

@@ -1,0 +1,16 @@
+# SETUP REPAIR
+# The stock flow repairs setup only after the clock tree. The top is judged at placement, so
+# its setup repair runs here, on ideal clocks, and the tree stage repairs again.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+
+# REPORTS
+set report $::env(REPORTS_DIR)/3_place_repaired.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
+report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1 >> $report
+report_worst_slack -max
+report_tns

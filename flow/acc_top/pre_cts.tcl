@@ -1,0 +1,3 @@
+# CLOCK WIRES
+# The trunk runs along the strips on M5, whose resistance is well under the platform's clock estimate.
+set_wire_rc -clock -layer M5
