@@ -557,9 +557,16 @@ the first placement run.
      - 368 ps
      - 362 ps
 
-The long east-west wires run on M6 in the strips. The allocator registers the first-beat flag in the same cycle as the
-bank's transport register, and registers the releases too, so its search and mark start from flops beside it. One search
-serves the reservation and the re-placement, because a reservation takes the cycle whenever both are asked for. The
+The long east-west wires run on M6 in the strips. The ingest bus takes index, data and CTRL from the north centre to
+every bank. One register at the centre could not reach both ends of the row in a cycle (run top-5 missed the end banks'
+inputs by up to 197 ps at placement), so each half of the row has its own bus register among its four banks, loaded
+only with a beat for one of them.
+
+The allocator registers the first-beat flag in the same cycle as the bank's transport register, and registers the
+releases too, so its search and mark start from flops beside it. A reservation takes the cycle whenever both requests
+come. The reservation searches the map alone. The re-placement searches for every size at once with its own reserved
+run counted as free, and its size picks the mark and the base last, because the size and the run come late from the
+bank. The
 allocator keeps its free-granule count in step with the map from the sizes it marks and releases. Status sent to the
 west end (free-granule counts and error events) crosses up to about 1,000 um. The counts pass three registers on the
 way, so FREE_GRANULES lags the free map by 3 cycles. The read multiplexer is registered, and the bridge takes its value
@@ -685,6 +692,11 @@ A chain stays in one clock domain, and the flops of ``acc_sync`` and ``acc_reset
 stitched in the layout. Synthesis does not map to scan flops or clock gates (the kit's don't-use list), so
 ``acc_clock_gate`` instantiates its ICG and scan insertion puts in the SDFH flops. Chain lengths come from the first
 scan insertion of each level.
+
+In mode ``func`` the serial ports are timed as ports of their chain's clock, and the core chains' ports over two cycles
+(a multicycle path of 2). Scan enable is held low there, so no flop captures SI, and the chip reads ``scan_out`` only in
+mode ``shift``, so the value on these paths is never used in ``func``. The two cycles cover a bank's chain that crosses
+up to 1 mm of the row to the west edge. Mode ``shift`` times the same ports against their 4 ns budget.
 
 Technology change
 -----------------

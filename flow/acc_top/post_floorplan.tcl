@@ -22,8 +22,8 @@ set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 # Each allocator stands in the north strip over its own bank, whose release and placement pins
 # face it, and the ingest at the centre beside the north pins. Without the regions the placer
 # spread both into the channels and the south strip, hundreds of microns from their pins.
-# Instance names keep the netlist's escapes, so members are found by literal name prefixes.
-proc add_region {name boxes prefixes} {
+# Members are found by patterns on their names without the netlist's escapes.
+proc add_region {name boxes patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -33,9 +33,9 @@ proc add_region {name boxes prefixes} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    foreach prefix $prefixes {
-      if {[string first $prefix $inst_name] == 0} {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $inst_name]} {
         $group addInst $inst
         incr count
         break
@@ -43,7 +43,7 @@ proc add_region {name boxes prefixes} {
     }
   }
   if {$count == 0} {
-    error "regions: no instance starts with $prefixes for $name"
+    error "regions: no instance matches $patterns for $name"
   }
   puts "regions: $name holds $count instances"
 }
@@ -51,7 +51,23 @@ proc add_region {name boxes prefixes} {
 set ingest_half [expr {round(48.0 * $dbu)}]
 set ingest_x0 [expr {$center_x - $ingest_half}]
 set ingest_x1 [expr {$center_x + $ingest_half}]
-add_region ingest_region [list [list $ingest_x0 $bank_top $ingest_x1 $north_top]] {u_ingest/}
+add_region ingest_region [list [list $ingest_x0 $bank_top $ingest_x1 $north_top]] {^u_ingest/}
+
+# The free-granule counts cross the row to the registers at the west end through two relay
+# registers, which stand in the allocator regions about two thirds and one third of the way.
+# free_relay bit 64·s + 8·k + j is stage s of bit j of bank k.
+proc relay_pattern {first_bit} {
+  set bits {}
+  for {set j 0} {$j < 8} {incr j} {
+    lappend bits [expr {$first_bit + $j}]
+  }
+  return "^u_regs/free_relay\\\[([join $bits |])\\\]\\$"
+}
+set relays [dict create]
+for {set k 0} {$k < [llength $banks]} {incr k} {
+  dict lappend relays [expr {round(2.0 * $k / 3)}] [relay_pattern [expr {8 * $k}]]
+  dict lappend relays [expr {round(1.0 * $k / 3)}] [relay_pattern [expr {64 + 8 * $k}]]
+}
 
 for {set k 0} {$k < [llength $banks]} {incr k} {
   set box [[lindex $banks $k] getBBox]
@@ -64,7 +80,9 @@ for {set k 0} {$k < [llength $banks]} {incr k} {
       set x0 [expr {$ingest_x1 + $halo}]
     }
   }
-  add_region alloc${k}_region [list [list $x0 $bank_top $x1 $north_top]] \
-    [list "g_alloc\\\[$k\\\].u_alloc/" "beat_valid\\\[$k\\\]" "beat_first\\\[$k\\\]" "beat_abort\\\[$k\\\]" \
-      "bank_rst_n\\\[$k\\\]"]
+  set patterns [list "^g_alloc\\\[$k\\\]\\.u_alloc/" "^beat_(valid|first|abort)\\\[$k\\\]" "^bank_rst_n\\\[$k\\\]"]
+  if {[dict exists $relays $k]} {
+    lappend patterns {*}[dict get $relays $k]
+  }
+  add_region alloc${k}_region [list [list $x0 $bank_top $x1 $north_top]] $patterns
 }

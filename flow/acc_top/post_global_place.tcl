@@ -11,3 +11,26 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SCAN OUTPUT BUFFERS
+# A chain can end far from the west edge, and the buffer at its end then drives the whole way to
+# its port, where no slew limit makes the repair split the wire (-2,201 ps in run top-5). Each
+# such buffer moves beside its port, so the long wire comes before a buffer input instead.
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  if {![string match "scan_out*" [$port getName]]} continue
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    if {![string match "BUF*" [[$buffer getMaster] getName]]} continue
+    set pin_box [$port getBBox]
+    set x [expr {max([$core xMin], [$pin_box xMin])}]
+    set y [expr {min(max([$core yMin], [$pin_box yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > 50 * [$block getDbUnitsPerMicron]} {
+      $buffer setLocation $x $y
+      puts "scan: [$buffer getName] moved beside [$port getName]"
+    }
+  }
+}
