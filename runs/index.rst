@@ -151,6 +151,28 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - 43,496 at synthesis, 61,162 placed
      - not recorded
+   * - top-5
+     - acc_top
+     - 4
+     - placement on early bank views, detailed placement failed and was run again without regions
+     - -2,201
+     - not recorded
+     - not read
+     - not read
+     - not run
+     - not recorded
+     - not recorded
+   * - top-7
+     - acc_top
+     - 4
+     - placement on early bank views
+     - -1,475 (scan output), -198 on the rest
+     - -11.6
+     - not read
+     - not read
+     - not run
+     - 54,863 at synthesis, 58,805 placed
+     - 6,306 at synthesis (cells only)
 
 Records:
 
@@ -158,5 +180,5 @@ Records:
 - ``bank_place_b4.rst``: bank-3, the first placement with scan at BATCH 4.
 - ``bank_timing_fix.rst``: bank-4 and bank-5, the RTL changes that closed placement timing.
 - ``bank_clock_route.rst``: bank-6, the scan enable tree, the SRAM clocks, the pin access fault and global route.
-- ``top_place.rst``: top-1 to top-4, the first placements of the top and the RTL changes between them.
+- ``top_place.rst``: top-1 to top-7, the placements of the top and the RTL and flow changes between them.
 - ``bank_route.rst``: bank-7, the bank routed to GDS.

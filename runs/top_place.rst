@@ -96,3 +96,65 @@ north centre, and blockages in the channels. In the RTL, the reservation base ca
 registered map, which takes the search out of the reservation path.
 
 Not run: clock tree, routing, IR drop, and the top's own scan chains.
+
+top-5 to top-7: regions, halves of the bus and the parallel search
+------------------------------------------------------------------
+
+These runs used bank views written from the bank's clock tree database with placement estimates (``make
+bank-early-views``), so that the top could be placed while the bank routed. Every figure here is an estimate.
+Timing is after setup repair at placement, with ideal clocks.
+
+- top-5 added scan flops and chains at the top, a placement region for each allocator over its bank and one for the
+  ingest at the north centre, and setup repair after detailed placement. Detailed placement failed
+  (``[ERROR DPL-0036] Detailed placement failed``, on 785 instances), because it keeps every cell that is not a member
+  out of a region, and the repair buffers are not members. The regions now serve global placement only and are
+  removed after it. Run on again from the repaired placement, the design showed the ingest bus to the end banks (-197
+  ps at ``beat_data``), the allocators' search (-170 to -335 ps), and two scan outputs at -2,201 ps.
+- top-6 put the two bus registers of the halves inside the ingest, whose region then held them at the centre. It was
+  stopped at global placement, and the registers moved to the top level.
+- top-7 had the bus registers of the halves and the allocator's parallel search.
+
+::
+
+    top-7   WNS -1475.2 ps (scan_out[35]), TNS -11.6 ns, 441 failing endpoints
+            next worst: u_bank7/beat_data[32] -198.4, u_regs/free_relay[60] -178.0, u_bank6/beat_data -158.9,
+            u_free_queue/entry_counts -63.6 (189 endpoints), u_sched/head_req -37.7, g_alloc[*] free_map -31.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - top-5 (ps)
+     - top-7 (ps)
+   * - bank ``beat_data`` and ``beat_index``
+     - -197
+     - -198 (5 endpoints)
+   * - allocators
+     - -335
+     - -32
+   * - free queue
+     - -182
+     - -64
+   * - scheduler
+     - -131
+     - -38
+   * - ingest
+     - -120
+     - -41
+   * - registers
+     - -110
+     - -178
+   * - scan outputs
+     - -2,201
+     - -1,475
+
+The scan outputs of core chains 33 and 35 end at flops 500 and 1,000 um from the west edge, and the stitcher's buffer
+drove the whole wire to the port. A port has no slew limit, so the repair resized the buffer and left the wire whole.
+The first relay register of bank 7's free-granule count was placed at the west end, 1 mm from the allocator. The
+next run moves each such scan buffer beside its port before the repair, and holds the count relays in the allocator
+regions about two thirds and one third of the way west.
+
+In mode ``func`` the scan ports had a bound of one core period. Bank 6 and 7 chains cross the row to the west edge, and
+placement estimates gave them about 1,100 ps. Scan enable leaves these paths unobserved in ``func``, so they are now
+timed over two cycles there, and mode ``shift`` times them against their budget.
+
