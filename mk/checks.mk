@@ -1,13 +1,13 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
 CHECKS_KIT ?= $(CHECKS_ROOT)/build/kit/asap7
-CHECKS_BANK_RESULTS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/base
+CHECKS_BANK_RESULTS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/eco
 CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acc_top/results/asap7/acc_top/base
 
 .PHONY: own-checks scan-sim scan-sim-bank scan-sim-top scan-sim-fails vt-mix vt-mix-fails \
-        flat-timing flat-timing-fails
+        flat-timing flat-timing-fails check-withdrawn-final
 
-own-checks: scan-sim vt-mix flat-timing
+own-checks: scan-sim vt-mix flat-timing check-withdrawn-final
 
 # SCAN SHIFT
 SCAN_SIM_BANK_NETLIST ?= $(CHECKS_BANK_RESULTS)/6_final.v
@@ -89,3 +89,8 @@ flat-timing-fails:
 	grep "^flat_timing:" $(CHECKS_WORK)/flat/first_net.log
 	grep -qE "^flat_timing: mode func corner slow: [0-9]+ banks, ([1-9][0-9]* unannotated|[0-9]+ unannotated and [1-9])" \
 	  $(CHECKS_WORK)/flat/first_net.log
+
+# WITHDRAWN SHAPE IN THE FINAL VIEWS
+check-withdrawn-final:
+	cd $(CHECKS_ROOT) && scripts/check_withdrawn.py $(CHECKS_BANK_RESULTS)/6_final.v $(CHECKS_BANK_RESULTS)/6_final.odb \
+	  $(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.odb

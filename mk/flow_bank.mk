@@ -39,7 +39,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: kit bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views check-withdrawn \
+.PHONY: kit bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-views bank-early-views check-withdrawn \
         check-withdrawn-fails
 
 kit:
@@ -64,11 +64,30 @@ bank-route: bank-cts
 bank-final: bank-route
 	$(call bank_stage,final,VIEWS,$(BANK_FLOW)/final.tcl,$(BANK_WORK)/stamps/route,do-final do-gds)
 
-# Each corner's timing view is written in a session of its own.
-BANK_VIEWS = run RUN_SCRIPT=$(BANK_FLOW)/views.tcl
-bank-views: bank-final
-	$(call bank_stage,views,,$(BANK_FLOW)/views.tcl $(BANK_FLOW)/views.sdc,$(BANK_WORK)/stamps/final,$(BANK_VIEWS) \
-	  CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow && $(BANK_ORFS) $(BANK_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast)
+# The ECO reads the routed database in base/ and writes its own in eco/, which the final report and GDS steps of
+# ORFS then finish as they do base/.
+BANK_ECO = FLOW_VARIANT=eco
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/acc_bank/eco
+bank-eco: bank-final
+	$(call bank_stage,eco,VIEWS,$(BANK_FLOW)/eco.tcl,$(BANK_WORK)/stamps/final,$(BANK_ECO) run \
+	  RUN_SCRIPT=$(BANK_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(BANK_RESULTS) \
+	  && $(BANK_ORFS) $(BANK_ECO) do-6_report do-gds)
+
+# Each corner's timing view is written in a session of its own. The platform names no typical list for CORNERS.
+BANK_VIEWS = $(BANK_ECO) run RUN_SCRIPT=$(BANK_FLOW)/views.tcl TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+bank-views: bank-eco
+	$(call bank_stage,views,,$(BANK_FLOW)/views.tcl $(BANK_FLOW)/views.sdc,$(BANK_WORK)/stamps/eco,$(BANK_VIEWS) \
+	  CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow \
+	  && $(BANK_ORFS) $(BANK_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
+	  && $(BANK_ORFS) $(BANK_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast)
+
+# Early views from the clock tree database let the top be placed while the bank routes. They are estimates.
+BANK_EARLY_DIR = $(BANK_WORK)/early
+BANK_EARLY_VIEWS = run RUN_SCRIPT=$(BANK_FLOW)/views.tcl VIEWS_STAGE=cts VIEWS_DIR=$(BANK_EARLY_DIR)
+bank-early-views: bank-cts
+	$(call bank_stage,early_views,,$(BANK_FLOW)/views.tcl $(BANK_FLOW)/views.sdc,$(BANK_WORK)/stamps/cts,$(BANK_EARLY_VIEWS) \
+	  CORNERS=slow RUN_LOG_NAME_STEM=4_views_slow \
+	  && $(BANK_ORFS) $(BANK_EARLY_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=4_views_fast)
 
 # WITHDRAWN SHAPE
 WITHDRAWN_CHECKED += $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/3_place.odb

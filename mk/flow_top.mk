@@ -5,7 +5,7 @@ TOP_RTL = $(addprefix $(PROJECT_DIR)/, \
             $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
               $(PROJECT_DIR)/design.json))
 # Point TOP_BANK_DIR elsewhere to run the top on bank views written from an earlier bank stage.
-TOP_BANK_DIR ?= $(BANK_RESULTS)
+TOP_BANK_DIR ?= $(BANK_ECO_RESULTS)
 TOP_BANK_VIEWS = $(addprefix $(TOP_BANK_DIR)/, acc_bank.lef acc_bank_slow.lib acc_bank_fast.lib)
 
 # DFFHQx4 has no scan twin. The platform sets this list, so only the command line can extend it.

@@ -3,8 +3,8 @@ design = "designs/acc_bank.json"
 
 [files]
 synth = "build/acc_bank/results/asap7/acc_bank/base/1_2_yosys.v"
-odb = "build/acc_bank/results/asap7/acc_bank/base/6_final.odb"
-gds = "build/acc_bank/results/asap7/acc_bank/base/6_final.gds"
+odb = "build/acc_bank/results/asap7/acc_bank/eco/6_final.odb"
+gds = "build/acc_bank/results/asap7/acc_bank/eco/6_final.gds"
 
 [[timing.port]]
 name = "*"

@@ -25,7 +25,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "acc_bank"
-lef = "build/acc_bank/results/asap7/acc_bank/base/acc_bank.lef"
-gds = "build/acc_bank/results/asap7/acc_bank/base/6_final.gds"
-lib = { slow = "build/acc_bank/results/asap7/acc_bank/base/acc_bank_slow.lib", fast = "build/acc_bank/results/asap7/acc_bank/base/acc_bank_fast.lib", typical = "build/acc_bank/results/asap7/acc_bank/base/acc_bank_typical.lib" }
+lef = "build/acc_bank/results/asap7/acc_bank/eco/acc_bank.lef"
+gds = "build/acc_bank/results/asap7/acc_bank/eco/6_final.gds"
+lib = { slow = "build/acc_bank/results/asap7/acc_bank/eco/acc_bank_slow.lib", fast = "build/acc_bank/results/asap7/acc_bank/eco/acc_bank_fast.lib", typical = "build/acc_bank/results/asap7/acc_bank/eco/acc_bank_typical.lib" }
 model = ["rtl/acc_bank.sv"]
