@@ -90,18 +90,24 @@ Each run is one entry of the bench's plusargs in ``design.json``. Cycle counts a
        order, and each slot is read back exactly when its publication bound expires. Raw slots arrive back to back at
        a bank that all four ports keep reading, with the same bound checked. One-granule slots then fill a bank until
        fewer than a worst-case run of granules is left, which is 127 slots at ``BATCH`` = 4, and the next slot must
-       back up. FREE_GRANULES must return to 128.
-     - R5, capacity rule, review case 1
+       back up. In every bank, all four ports then keep reading while raw slots are published, and one more slot
+       follows. Last, for every bank and port, three frees go back to back while all ports read the bank, the port
+       stops after two or three more reads and a fourth free follows, so that the last queue entry counts that
+       port's grants across the first take. Every freed slot must read as empty after its window.
+       FREE_GRANULES must return to 128. About 33,000 cycles.
+     - R5, capacity rule, review case 1, free queue grant counts
    * - ``+test=ctrl``
      - Nine CTRL writes with every combination of compress_enable and provoking_last, during a stream of mixed slots
        and slots whose size depends on the provoking vertex. Every vector is read back and FREE_GRANULES must match
-       one of the sizes each slot could have taken.
+       one of the sizes each slot could have taken. CTRL is also written between the beats of a slot, which must
+       keep the value taken at its first beat.
      - CTRL taken at the first beat
    * - ``+test=regs``
      - Reset values, CTRL read and write with unused bits, writes to read-only registers, 14 unmapped or unaligned
        addresses read and written (PSLVERR, zero data, ERROR.apb_address), every ERROR bit raised by its event and
-       cleared alone, and the counters at rest and during traffic.
-     - register table
+       cleared alone, and the counters at rest and during traffic. CTRL is then written and read with ``pclk``
+       periods from 3.1 down to 0.8 ns, faster than the core clock, since the crossing must not depend on the ratio.
+     - register table, APB crossing
    * - ``+test=reset_core``
      - Three core resets asserted between edges in mixed traffic, one during an APB write. Ready and return outputs
        must be low from the second rising edge after the assertion. APB accesses during the reset must end with PSLVERR
@@ -218,10 +224,9 @@ design files of the same name, which is how we showed that it fails: a copy of `
 Results
 -------
 
-We ran every run with Verilator 5.046 (``make bench``) on the RTL of commit b18f0fb at ``BATCH`` = 4. Together they
-take 25 to 28 seconds of simulation (order about 9.5 s, errors about 5.5 s), against the limit of 40, and every run
-passes. The
-four-state check passes on the same RTL. The coverage figures below were taken on the RTL of d3dd9fb, before the later
+We ran every run with Verilator 5.046 (``make bench``) on the RTL of commit ed104b7 at ``BATCH`` = 4. Together they
+take about 30 seconds of simulation (order about 10 s, errors about 5.5 s), against the limit of 40, and every run
+passes. The four-state check passes on the same RTL. The coverage figures below were taken on the RTL of d3dd9fb, before the later
 changes to ``acc_alloc``, ``acc_apb_bridge``, ``acc_ingest``, ``acc_regs`` and ``acc_top``, and have not been taken
 again. The mutant figures were taken again on b18f0fb.
 
@@ -281,8 +286,8 @@ Mutants
 
 ``signoff run signoff/acc_top.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic, and
 runs all twelve runs on each. The draw depends only on the RTL, so the same mutants came up in every attempt on one
-RTL. The last row below is on the RTL of b18f0fb, whose draw differs from that of the rows above it. Two mutants of
-each draw were proved equivalent and replaced.
+RTL. Most mutants keep their numbers when other modules change, but not all, so each number below is given with the
+RTL of its draw. A mutant proved equivalent is replaced by another and not counted.
 
 .. list-table::
    :header-rows: 1
@@ -302,77 +307,117 @@ each draw were proved equivalent and replaced.
    * - with abandonment in every index group, the ladder of releases and the fixed-size sweep
      - 25 caught
      - 15 caught
-   * - as it stands, with the capacity passes, frees behind a full queue, second frees and frees around
-       publication (RTL of b18f0fb)
+   * - with the capacity passes, frees behind a full queue, second frees and frees around publication (RTL of
+       b18f0fb)
      - 26 caught
      - 16 caught
+   * - with the fast APB clock, CTRL written between the beats of a slot and publication under read contention in
+       every bank (RTL of 6760e05)
+     - 27 caught
+     - 17 caught
+   * - as it stands (RTL of ed104b7)
+     - 27 caught
+     - 20 caught
 
-Both bars are met on b18f0fb. Before the new draw we ran the order run alone against the old draw's netlist, with
-each of its six testable survivors switched on:
+Both bars are met on ed104b7, where the report gives:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Old survivor
-     - Order run as it stands
-   * - 3, bank 4 keeps granule 53 on one release path
-     - caught: bank 4 takes 63 raw slots in the first capacity pass
-   * - 28, a free granted in the cycle of its slot's publication sees EMPTY (bank 2)
-     - caught: FREE_GRANULES2 reads 122 against 128 after the frees around publication
-   * - 91, a free waiting in the free port counts a grant wrongly
-     - caught: reads of freed slots after their window return data, since the count sticks at one
-   * - 92, slot 136 of bank 2 stays WRITING when freed while written
-     - caught: ERROR reads 00 after the second free of slot 0x428
-   * - 98, a count in the last queue entry of bank 7 rises on a grant of port 2
-     - not caught
-   * - 102, a free in the second place of the free port counts port 0 down every cycle
-     - caught: a read of bank 4 returns the error where data is required
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
 
-The survivors of the new draw, and what we did about them:
+The draw on 6760e05 left six survivors. Mutants 11 and 94, which survived on b18f0fb, were caught on 6760e05 by the
+regs and ctrl runs. We traced each survivor and added the tests below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Mutant on 6760e05
      - What it changes
      - Answer
-   * - 3, ``acc_alloc``, bank 4, the head term of granule 53 stuck at 0 in the release mask
-     - a release of a run based at 52 or 53 leaves granule 53 in use, while FREE_GRANULES4 counts it free
-     - not caught. The same change was caught on the old RTL by the capacity passes. Since then the releases are
-       registered in the allocator, and we have not traced why the passes no longer show the lost granule.
+   * - 3, ``acc_alloc``, bank 4, the head term of granule 53 stuck at 0 in the mask of the drop release
+     - a rejected or abandoned claim whose reserved run is based at 52 or 53 leaves granule 53 in use, while
+       FREE_GRANULES4 counts it free
+     - caught by the order run on ed104b7. The first capacity pass was meant to drop a reserved run at every base.
+       Since the releases are registered, the next slot reserved before the dropped run was back in the map, and
+       every rejected claim took and dropped the run at granule 2. Two idle cycles now follow each rejected claim.
+       With the mutant on, FREE_GRANULES4 then reads 2 against 0 in the full bank of the first pass, and bank 4
+       takes 63 raw slots in the second.
    * - 5, ``acc_sync``, first stage of the acknowledge synchronizer without reset
-     - nothing, as for the old draw's mutant 5
-     - left to the proof of sign-off
-   * - 11, ``acc_apb_bridge``, the held write flag inverted at the start of an access
-     - not traced
-     - not caught
+     - nothing at the ports
+     - unobservable, see below
    * - 18, ``acc_reset_sync``, stage of the core half's APB reset synchronizer without reset
-     - the core half enters reset two ``clk`` edges later, which no APB access can see while both clocks run
-     - left to the proof of sign-off
-   * - 94, ``acc_top``, ``beat_valid[4]`` stuck at 1
-     - not traced
-     - not caught
-   * - 99, ``acc_free_queue``, a count in the last queue entry of bank 7 rises on a grant of port 2 (the old 98)
-     - such a free is granted one grant of port 2 late, and never if port 2 then stays idle
-     - not caught. The frees behind a full queue put port 2's two reads between the third and fourth free of bank 7,
-       and the mutant still passes. We have not found a timing at which it shows.
-   * - 102, ``acc_write``, bank 5, header flag updated as if a claim came in every cycle
-     - not traced
-     - not caught
+     - nothing at the ports
+     - unobservable, see below
+   * - 99, ``acc_free_queue``, a count of port 2 in the last queue entry of bank 7 goes from two to three on a grant
+     - a free that waits there with two reads of port 2 ahead of it, and moves up after the first of them is granted,
+       then needs three more grants instead of one, and is never taken if port 2 stays idle
+     - caught by the full run on ed104b7, with the frees across the first take described below
+   * - 102, ``acc_write``, bank 5, the header flag of the buffer being filled cleared in every cycle
+     - when the fill pointer comes round to a buffer whose header is written but which has not published, that
+       buffer publishes only after the header pointer has come round to write its header again. The header pointer
+       is then one buffer ahead, and the next slot of the bank never publishes.
+     - caught by the full run on ed104b7. After the read contention, which now runs in every bank, one more slot in
+       each bank must read back.
    * - 111, ``acc_alloc``, bank 4, the reserved base loaded in every cycle
-     - not traced
-     - not caught
+     - nothing at the bank. The bank registers the base and its valid flag together and uses the base only while the
+       flag is high, and in that cycle both versions loaded it from the same reservation.
+     - unobservable. It is not drawn on ed104b7.
+
+The tests added for these survivors are:
+
+- Regs run: CTRL, ID and an unmapped write are accessed with ``pclk`` at 3.1, 2.1, 1.3 and 0.8 ns, and then again at
+  10 ns. At the specified 10 ns the core uses the held APB request before the next ``pclk`` edge, so a held request
+  that changes during an access (mutant 11) shows only with a faster ``pclk``.
+- Ctrl run: in each bank, the first beat of a slot goes alone, CTRL is written, and the other beats follow with idle
+  cycles before each. The slot must keep the CTRL value of its first beat.
+- Order run: two idle cycles after each rejected claim in the first capacity pass.
+- Full run, publication under read contention: two slots in each bank, then in each bank in turn four raw slots back
+  to back while all four ports read it, and last one slot more in each bank.
+- Full run, frees across the first take: all four ports read bank T, three frees of T go back to back, port p stops
+  after two or three more of its reads are accepted, and a fourth free follows at once, so it enters the last queue
+  entry holding two reads of p. Port p then stays idle, and after the free window every freed slot is read on the
+  other ports and must return the error. This runs for every bank and port, 64 rounds in all. We checked it against
+  a copy of ``acc_free_queue`` with the change of mutant 99 made for each of the 32 pairs of bank and port in turn,
+  and the full run failed for every pair. In runs of one pair alone, two reads catch ports 0 to 2 and three reads
+  catch port 3.
+
+These tests add about 18,000 cycles to the full run, which now takes 3.8 s, and the twelve runs together take 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor on ed104b7
+     - What it changes
+     - Answer
+   * - 5, ``acc_sync``, first stage of the acknowledge synchronizer without reset
+     - after an APB reset the stage holds what it last loaded instead of zero
+     - unobservable. ``presetn`` stays low for at least four ``pclk`` cycles with both clocks running. The core half
+       of the bridge enters reset two ``clk`` edges after ``presetn`` falls and clears the acknowledge, so the stage
+       has loaded a zero long before ``presetn`` rises.
+   * - 13, ``acc_top``, the provoking_last register of the half with banks 0 to 3 stuck at 1
+     - every slot of banks 0 to 3 is encoded with the last vertex as the provoking vertex. The header keeps the flag
+       and the decoder uses it, so every vector reads back.
+     - unobservable at ``BATCH`` = 4. An attribute takes 2 half rows when it is constant and compressed, and 3 or 4
+       otherwise, so a slot takes one granule when both attributes are constant and compressed and two in every
+       other case, whichever vertex is provoking. FREE_GRANULES, placement and capacity are the same. Only the
+       cycle of publication moves, inside the window in which a read may return either outcome.
+   * - 18, ``acc_reset_sync``, stage of the core half's APB reset synchronizer without reset
+     - the core half of the bridge no longer enters reset on ``presetn``
+     - unobservable. An access in flight when ``presetn`` falls may then complete in the core where it would have
+       been cancelled, and the specification allows either. Once the APB half drops its request, the core half returns
+       to idle within a few ``clk`` cycles, well inside the four ``pclk`` cycles of the reset.
 
 Not tested
 ----------
 
 - Counter wrap at 2^32, and a hardware event and a W1C write of the same ERROR bit in one cycle, which the ports
   cannot align.
-- The exact cycle of a free's effect inside its window.
-- A free in the last entry of a bank queue whose count of a port's grants rises instead of falling, when it is
-  seen only as one grant too many (mutant 99 of the new draw).
+- The exact cycle of a free's effect inside its window, and the exact cycle of publication inside its bound.
 - A second free of a slot freed while written, for all but 32 slots. Each slot needs its own ERROR read after the
   free window, which costs about 330 cycles, so the check covers four slots of each bank.
-- The survivors of the new draw marked as not traced above.
+- An APB reset shorter than four ``pclk`` cycles or with a clock stopped, which the specification excludes. Mutants
+  5 and 18 can change an outcome only under such a reset.
+- The provoking vertex beyond the data that it returns, since at ``BATCH`` = 4 it changes no slot size (mutant 13).
 - Scan and ``test_mode``, which the scan shift simulation covers.
 - Gate-level runs, which sign-off runs on these same runs.

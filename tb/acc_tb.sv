@@ -5,6 +5,7 @@ interface acc_tb_if;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  real pclk_half_ns = 5.0;
   int cycle = 0;
   logic ing_valid = 1'b0;
   logic [6:0] ing_batch = '0;
@@ -211,7 +212,7 @@ module acc_tb;
   initial begin
     #3.7;
     forever begin
-      #5.0;
+      #(bus.pclk_half_ns);
       bus.pclk = ~bus.pclk;
     end
   end

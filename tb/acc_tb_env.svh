@@ -1560,6 +1560,8 @@
   // first slot follows every slot but the last, so the drop path releases a reserved run at every base. The slots
   // are then freed in placement order, which puts a release of a valid slot at every base, and the next bank is
   // filled while they go.
+  // Two idle cycles follow each rejected claim. Without them the next slot reserves before the dropped run is back
+  // in the map, and every rejected claim then reserves and drops the same run at granule 2.
   task fill_bank(input int bank, input bit reject, input string what);
     int fill [$];
     int s;
@@ -1570,8 +1572,10 @@
       s = fresh_slot(bank);
       push_slot(s, KIND_RAW);
       fill.push_back(s);
-      if (reject && i < 128 / RAW_GRANULES - 1)
+      if (reject && i < 128 / RAW_GRANULES - 1) begin
         push_slot(fill[0], KIND_ONE);
+        push_idle(2);
+      end
     end
     push_slot(fresh_slot(bank), KIND_RAW);
 
@@ -1692,6 +1696,64 @@
     check_store("frees behind a full bank queue");
   endtask
 
+  // PORT GRANTS ACROSS THE FIRST TAKE
+  // All four ports keep bank T busy. Three frees of T go back to back, port p stops after n more of its reads are
+  // accepted, and a fourth free follows at once. It enters the last queue entry while p still holds two reads, and
+  // with n at two or three, one of these reads is granted before the head of the queue is taken and the other after
+  // it, for every bank and port. Port p then stays idle, and every freed slot must read as empty once its window has
+  // passed.
+  task frees_across_first_take();
+    int target [$];
+    int freed [$];
+    int s;
+    int start;
+    settle();
+    for (int b = 0; b < 8; b++) begin
+      target.delete();
+      for (int i = 0; i < 32; i++) begin
+        s = fresh_slot(b);
+        push_slot(s, KIND_ONE);
+        target.push_back(s);
+      end
+      wait_ingest();
+      wait_until(vif.cycle + PUBLISH_BOUND + 2);
+
+      for (int p = 0; p < 4; p++)
+        for (int n = 2; n <= 3; n++) begin
+          for (int k = 0; k < 4; k++) begin
+            read_mode[k] = 1;
+            read_bank[k] = b;
+          end
+          tick(8);
+          for (int i = 0; i < 3; i++) begin
+            s = target.pop_front();
+            queue_free(s);
+            freed.push_back(s);
+          end
+          while (free_q.size() > 0)
+            tick();
+          start = reads_total[p];
+          while (reads_total[p] < start + n)
+            tick();
+          read_mode[p] = 0;
+          s = target.pop_front();
+          queue_free(s);
+          freed.push_back(s);
+
+          // FREED SLOTS READ ON THE OTHER PORTS
+          tick(40);
+          set_reads(0);
+          drain();
+          tick(FREE_WINDOW + 4);
+          foreach (freed[i])
+            read_q[(p + 1 + i % 3) % 4].push_back(random_read_of(freed[i]));
+          freed.delete();
+          drain();
+        end
+    end
+    check_store("grants across the first take");
+  endtask
+
   // FREE AT PUBLICATION
   // Slots of every bank are freed at a delay from their first beat that grows by one cycle every eight slots, first
   // with sizes from one to four granules on idle banks, then with raw and one-granule slots while all four ports read
@@ -1744,7 +1806,7 @@
     int waited;
     int accepted;
     int held;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     allow_stall = 1'b1;
     probe_publication = 1'b1;
 
@@ -1801,19 +1863,29 @@
 
     // PUBLICATION WHILE EVERY PORT READS THE BANK
     // Raw slots arrive back to back at a bank that all four ports keep busy, so its row writes
-    // get only the cycles that the eight-cycle wait rule gives them.
-    for (int i = 0; i < 2; i++)
-      make_valid(fresh_slot(6), KIND_MIXED);
-    for (int k = 0; k < 4; k++) begin
-      read_mode[k] = 1;
-      read_bank[k] = 6;
-    end
-    tick(20);
-    for (int i = 0; i < 4; i++)
-      push_slot(fresh_slot(6), KIND_RAW);
+    // get only the cycles that the eight-cycle wait rule gives them. The fourth slot fills the
+    // last free buffer before the first has published, so the bank's next claim waits on a buffer
+    // whose header is already written. One more slot in each bank must then publish as usual.
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 2; i++)
+        push_slot(fresh_slot(b), KIND_MIXED);
     wait_ingest();
-    tick(PUBLISH_BOUND + 60);
+    tick(PUBLISH_BOUND + 2);
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        read_mode[k] = 1;
+        read_bank[k] = b;
+      end
+      tick(20);
+      for (int i = 0; i < 4; i++)
+        push_slot(fresh_slot(b), KIND_RAW);
+      wait_ingest();
+      tick(PUBLISH_BOUND + 8);
+    end
+    tick(60);
     stop_traffic();
+    for (int b = 0; b < 8; b++)
+      push_slot(fresh_slot(b), KIND_MIXED);
     check_store("publication under read contention");
     empty_store("publication under read contention");
 
@@ -1861,14 +1933,20 @@
     queue_slot_reads(extra);
     check_store("one-granule slots");
     empty_store("one-granule slots");
-    check_counters("full");
     probe_publication = 1'b0;
     allow_stall = 1'b0;
+
+    // FULL FREE QUEUE ACROSS ITS FIRST TAKE
+    frees_across_first_take();
+    empty_store("grants across the first take");
+    check_counters("full");
   endtask
 
   // CTRL IN MID-STREAM
   task test_ctrl();
     logic [1:0] values [9];
+    int since;
+    int s;
     watchdog_cycles = 30000;
     values = '{2'b00, 2'b01, 2'b11, 2'b10, 2'b01, 2'b00, 2'b10, 2'b11, 2'b10};
     ingest_kind = -1;
@@ -1886,6 +1964,25 @@
     stop_traffic();
     read_percent = 100;
     check_store("ctrl");
+
+    // CTRL WRITTEN BETWEEN THE BEATS OF A SLOT
+    // The first beat goes alone, CTRL is written, and the other beats follow with one to BATCH - 1 idle cycles
+    // before each. The slot must keep the CTRL value of its first beat.
+    for (int b = 0; b < 8; b++) begin
+      since = vif.cycle;
+      s = fresh_slot(b);
+      gen_slot(KIND_PROVOKING);
+      ingest_q.push_back({1'b0, 7'(s >> 4), 4'(s), gen_buf[0]});
+      slot_queued[s] = 1'b1;
+      wait_first_beat(s, since);
+      write_ctrl(values[b] ^ 2'b11);
+      for (int v = 1; v < BATCH; v++) begin
+        push_idle(1 + (v + b) % (BATCH - 1));
+        ingest_q.push_back({1'b0, 7'(s >> 4), 4'(s), gen_buf[v]});
+      end
+      wait_ingest();
+    end
+    check_store("ctrl written inside a slot");
     ingest_kind = KIND_MIXED;
     empty_store("ctrl");
   endtask
@@ -1898,6 +1995,7 @@
     int v;
     int low;
     logic [11:0] unmapped [14];
+    real pclk_halves [4] = '{1.55, 1.05, 0.65, 0.4};
     watchdog_cycles = 30000;
     unmapped = '{12'h00c, 12'h044, 12'h048, 12'h0fc, 12'h100, 12'h7fc, 12'hffc, 12'h001, 12'h002,
                  12'h003, 12'h006, 12'h00b, 12'h031, 12'h03d};
@@ -2002,6 +2100,30 @@
     stop_traffic();
     check_store("counters");
     check_counters("counters after traffic");
+
+    // APB CLOCK FASTER THAN THE CORE
+    // The held request must stay unchanged until the core has used it, however many pclk edges that takes.
+    // At the specified 10 ns the core uses it before the next pclk edge, so these accesses run pclk at 3.1 ns
+    // down to 0.8 ns, below the core period.
+    foreach (pclk_halves[i]) begin
+      string period;
+      period = $sformatf("at a pclk period of %0.1f ns", 2.0 * pclk_halves[i]);
+      vif.pclk_half_ns = pclk_halves[i];
+      for (int j = 0; j < 4; j++) begin
+        write_ctrl(2'(j + i));
+        apb_expect(ADDR_CTRL, {30'd0, 2'(j + i)}, {"CTRL ", period});
+        apb_expect(ADDR_ID, {ID_CODE, 8'(BATCH)}, {"ID ", period});
+      end
+      apb_access(1'b1, 12'h044, 32'h1, value, error);
+      if (error !== 1'b1)
+        fail({"write of 044 ended without pslverr ", period});
+      apb_expect(ADDR_ERROR, 32'h10, {"ERROR ", period});
+      apb_write(ADDR_ERROR, 32'h10);
+      apb_expect(ADDR_ERROR, 32'h0, {"ERROR cleared ", period});
+    end
+    vif.pclk_half_ns = 5.0;
+    write_ctrl(2'b10);
+    apb_expect(ADDR_CTRL, 32'h2, "CTRL at a pclk period of 10 ns");
   endtask
 
   // CORE RESET ALONE
