@@ -11,7 +11,8 @@ own-checks: scan-sim vt-mix flat-timing check-withdrawn-final
 
 # SCAN SHIFT
 SCAN_SIM_BANK_NETLIST ?= $(CHECKS_BANK_RESULTS)/6_final.v
-SCAN_SIM_BANK_CHAINS ?= $(CHECKS_BANK_RESULTS)/scan_chains.txt
+# The ECO adds hold buffers inside the chains but changes no chain's order, so the stitched description stands.
+SCAN_SIM_BANK_CHAINS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/base/scan_chains.txt
 SCAN_SIM_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 SCAN_SIM_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
 SCAN_SIM = $(CHECKS_ROOT)/scripts/scan_shift_sim.sh -p $(CHECKS_KIT) -h rst_n=1 \

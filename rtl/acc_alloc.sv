@@ -275,19 +275,30 @@ module acc_alloc #(
   end
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since registers without one power up anywhere.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && reserve) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n && reserve) begin
       assert (|fit_worst) else $error("acc_alloc: no run for a reservation");
     end
-    if (rst_n && serve_place) begin
+    if (checking && rst_n && serve_place) begin
       assert (place_count >= 3'd1 && place_count <= 3'(RUN)) else $error("acc_alloc: re-placement size out of range");
       assert (|place_mark) else $error("acc_alloc: no run for a re-placement");
     end
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (((free_map | (serve_place ? reserved_run : '0)) & released) == '0)
         else $error("acc_alloc: release of a free granule");
       assert (free_count == 8'($countones(free_map))) else $error("acc_alloc: free count off the map");
     end
   end
+`endif
 
 endmodule

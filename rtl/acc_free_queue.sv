@@ -179,12 +179,23 @@ module acc_free_queue (
   assign queue_index = entry_index;
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since registers without one power up anywhere.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
       for (int k = 0; k < BANKS; k++) begin
         assert (!take[k] || head_valid[k]) else $error("acc_free_queue: take of an empty queue");
       end
     end
   end
+`endif
 
 endmodule

@@ -54,12 +54,23 @@ module acc_return (
   end
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since registers without one power up anywhere.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
         assert ((select[p] & (select[p] - 1'b1)) == '0) else $error("acc_return: two banks return to port %0d", p);
       end
     end
   end
+`endif
 
 endmodule

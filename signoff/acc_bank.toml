@@ -29,3 +29,14 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rel_drop_count[0]", "rel_drop_count[2]"]
+reason = "a dropped run is always the worst-case run of RUN granules, 2 at BATCH 4, so only bit 1 of its count can be set"

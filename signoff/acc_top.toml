@@ -7,6 +7,12 @@ synth = "build/acc_top/results/asap7/acc_top/base/1_2_yosys.v"
 odb = "build/acc_top/results/asap7/acc_top/base/6_final.odb"
 gds = "build/acc_top/results/asap7/acc_top/base/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["flow/acc_top/func.sdc"]
