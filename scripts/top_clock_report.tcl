@@ -4,8 +4,8 @@ proc bank_insertion {lib_file} {
   set text [read [open $lib_file]]
   set insertion {}
   foreach type {min max} {
-    if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-          $text -> value]} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
       error "top_clock_report: no ${type}_clock_tree_path in $lib_file"
     }
     dict set insertion $type $value

@@ -8,6 +8,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design_helper
+# The tree leaves about 1,900 failing endpoints. Repairing every one of them took 25 minutes for
+# 10 ps (run top-8), so setup repair works on the worst tenth.
+set ::env(TNS_END_PERCENT) 10
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 20
 detailed_placement
