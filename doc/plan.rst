@@ -404,23 +404,42 @@ The banks stand in one row with ``u_bank0`` at the west end.
      - APB bridge, registers, APB reset synchronizers, APB, ``pclk``, ``presetn`` and scan pins
 
 The length is 20 + 8 x 116 + 7 x 10 = 1,018 um and the height 15 + 136 + 30 = 181 um. With the edge margins and the
-rounding of the bank to the row and track grids, the first estimate is 1,020 x 185 um, 5.5:1. The outline is fixed at
-RTL freeze from the counted cells, as the placed bank area from the first placement run times the growth factor from
-placement to routing that the trial runs show. Both figures are entered below when the runs give them.
+rounding of the bank to the row and track grids, the first estimate is 1,020 x 185 um, 5.5:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that the README names. The outline follows from the bank runs. Bank-8 placed
+8,882 um2 of cells and macros (50% of its 17,859 um2 core) and ended at 9,886 um2 after the clock tree, routing and the
+ECO (55%), a growth of 1.11 from placement to routing. At 52% of the routed area the bank core is 9,886 / 0.52 =
+19,010 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - placed bank cell area
-     - from the first bank placement run
-   * - growth factor, placement to routing
-     - from the first routed bank run
-   * - bank outline at freeze
-     - from the two figures above
-   * - top outline at freeze
-     - from the bank outline and the strip heights
+     - At freeze
+     - Built by the current flow (bank-8, top-8)
+   * - bank core
+     - 123.8 x 153.5 um (19,010 um2, aspect 1.24)
+     - 120.1 x 148.9 um (17,859 um2)
+   * - bank outline
+     - 124.9 x 154.6 um
+     - 121.2 x 150.0 um
+   * - bank step and channel
+     - 134.784 um, 9.9 um
+     - 131.136 um, 10.0 um
+   * - top die
+     - 1,089.5 x 200.8 um (5.43:1)
+     - 1,060.2 x 196.3 um (5.40:1)
+   * - top core
+     - 1,088.4 x 199.7 um (217,300 um2)
+     - 1,059.2 x 195.2 um (206,760 um2)
+
+The strips stay at 15 um north, 30 um south and 20 um west, with 0.54 um margins, and the top outline is derived from
+the bank outline by the same rule as in the flow. The current flow still builds the outline of the right-hand column,
+at 46% of the bank core at the floorplan, and the frozen outline is built by the next run. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test.
 
 The channels carry no cells. The one between ``u_bank3`` and ``u_bank4`` carries the few signals between the north and
 south centres (the check of ingest against queued frees). Signals to and from the registers run through the west end,

@@ -173,6 +173,17 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - 54,863 at synthesis, 58,805 placed
      - 6,306 at synthesis (cells only)
+   * - bank-8
+     - acc_bank
+     - 4
+     - rebuilt to GDS, ECO, whole sign-off run
+     - +10.2 (sign-off extraction)
+     - 0
+     - +6.5
+     - 0
+     - 0 router violations; drc passed
+     - 43,139 standard cells after the ECO
+     - 9,886 with SRAMs, 55% of the core
 
 Records:
 
@@ -182,3 +193,4 @@ Records:
 - ``bank_clock_route.rst``: bank-6, the scan enable tree, the SRAM clocks, the pin access fault and global route.
 - ``top_place.rst``: top-1 to top-7, the placements of the top and the RTL and flow changes between them.
 - ``bank_route.rst``: bank-7, the bank routed to GDS.
+- ``bank_eco.rst``: bank-8, the bank rebuilt, its ECO and its first whole sign-off run.
