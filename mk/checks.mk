@@ -5,9 +5,9 @@ CHECKS_BANK_RESULTS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/eco
 CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acc_top/results/asap7/acc_top/base
 
 .PHONY: own-checks scan-sim scan-sim-bank scan-sim-top scan-sim-fails vt-mix vt-mix-fails \
-        flat-timing flat-timing-fails check-withdrawn-final
+        flat-timing flat-timing-fails check-withdrawn-final bank-utilization
 
-own-checks: scan-sim vt-mix flat-timing check-withdrawn-final
+own-checks: scan-sim vt-mix flat-timing check-withdrawn-final bank-utilization
 
 # SCAN SHIFT
 SCAN_SIM_BANK_NETLIST ?= $(CHECKS_BANK_RESULTS)/6_final.v
@@ -95,3 +95,9 @@ flat-timing-fails:
 check-withdrawn-final:
 	cd $(CHECKS_ROOT) && scripts/check_withdrawn.py $(CHECKS_BANK_RESULTS)/6_final.v $(CHECKS_BANK_RESULTS)/6_final.odb \
 	  $(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.odb
+
+# BANK UTILIZATION
+# The eight banks are copies of one hardened bank, so its routed database gives the utilization of each.
+bank-utilization:
+	cd $(CHECKS_ROOT) && BANK_ODB=$(CHECKS_BANK_RESULTS)/6_final.odb BANK_CONFIG=flow/acc_bank/config.mk \
+	  TOP_CONFIG=flow/acc_top/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -44,7 +44,8 @@ set die_bottom [$die yMin]
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # UTILIZATION
-# Cells and macros over the core, the way the plan counts it; taps, fill and tie cells are not logic but are small.
+# Cells and macros over the core, the way the plan counts it; taps and tie cells are not logic but are small. Fill and
+# decap cells of a routed database are left out.
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
@@ -52,6 +53,7 @@ set srams {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {![$inst isPlaced]} { incr unplaced }
   if {[$master isBlock]} {
