@@ -50,7 +50,8 @@ if {[llength $bank_cells] == 0} {
 }
 set bank_names [lmap cell $bank_cells { get_full_name $cell }]
 set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+# The banks are on core_clk only, so the APB registers stay out of the skew.
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   if {[get_full_name [$pin instance]] ni $bank_names} { lappend register_pins $pin }
 }
 set bank_pins [get_pins -of_objects $bank_cells -filter "direction == input && is_clock == 1"]
