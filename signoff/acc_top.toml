@@ -7,6 +7,21 @@ synth = "build/acc_top/results/asap7/acc_top/base/1_2_yosys.v"
 odb = "build/acc_top/results/asap7/acc_top/base/6_final.odb"
 gds = "build/acc_top/results/asap7/acc_top/base/6_final.gds"
 
+# In mode func the serial scan ports carry nothing, since scan enable is held low. The SDC gives
+# the core chains' ports 40% of the core period outside, the share of mode shift, and the APB
+# chain's ports the budget of the APB ports.
+[[timing.port]]
+name = ["scan_in[36]", "scan_out[36]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,6 +19,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode is held low, so the resets pass through their synchronizers and the banks' clock
 # gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]
+# Bits 0 and 2 of a bank's dropped-run size are always low, since a dropped run is always the
+# worst-case run of 2 granules, and the bank's views have no arc to time them by.
+set_case_analysis 0 [get_pins {u_bank*/rel_drop_count[0] u_bank*/rel_drop_count[2]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -55,17 +58,18 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # SCAN PORTS
 # With scan enable held low no flop captures SI, and the chip reads scan_out only in mode shift,
 # so the serial ports carry nothing in this mode and any delay on them is safe. They are timed as
-# ports of their chain's clock, and the core chains over two cycles, since a bank's chain crosses
-# up to 1 mm of the row to the west edge. Mode shift times them against their budget.
+# ports of their chain's clock with 40% of the period outside, the share that mode shift gives
+# them, and the core chains over two cycles, since a bank's chain crosses up to 1 mm of the row
+# to the west edge. Mode shift times them against their budget.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 36} {incr bit} {
   lappend core_scan_in [get_ports "scan_in\[$bit\]"]
   lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core_outside -max 0 $core_scan_in
+set_input_delay {*}$core_outside -max 380 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 380 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 # Two cycles for the core chains' serial ports, which scan enable leaves unobserved in this mode.
 set_multicycle_path 2 -setup -from $core_scan_in
@@ -73,9 +77,9 @@ set_multicycle_path 1 -hold -from $core_scan_in
 set_multicycle_path 2 -setup -to $core_scan_out
 set_multicycle_path 1 -hold -to $core_scan_out
 
-set_input_delay {*}$apb_outside -max 0 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[36]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$apb_outside -max 0 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[36]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 
 # APB CROSSING

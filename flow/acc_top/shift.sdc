@@ -17,6 +17,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode is held high, so the reset pins bypass their synchronizers and the banks' clock
 # gates pass the clock.
 set_case_analysis 1 [get_ports test_mode]
+# Bits 0 and 2 of a bank's dropped-run size are always low, since a dropped run is always the
+# worst-case run of 2 granules, and the bank's views have no arc to time them by.
+set_case_analysis 0 [get_pins {u_bank*/rel_drop_count[0] u_bank*/rel_drop_count[2]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
