@@ -83,7 +83,9 @@ Each run is one entry of the bench's plusargs in ``design.json``. Cycle counts a
        bank) are freed 5 to 28 cycles after their first beat, so that some frees are granted in the cycle of their
        slot's publication. Every one of them must then read as empty. Last, in each bank, 64 kept one-granule slots
        alternate with raw slots freed while written, so that the runs released at publication climb through the
-       map. FREE_GRANULES must return to 128. The steps after that are described below. About 87,000 cycles.
+       map. FREE_GRANULES must return to 128. The steps after that are described below. Last, every index gets a raw
+       slot that is freed in the cycle after its last beat, ingested again and freed again; either outcome of the
+       second claim is allowed, and the slot must end empty with all its granules returned. About 93,000 cycles.
      - R4, R7, ordering table, review cases 2 and 4
    * - ``+test=full``
      - A bank is filled with raw slots, the next slot must back up before acceptance, the others are freed in random
@@ -131,8 +133,10 @@ Each run is one entry of the bench's plusargs in ``design.json``. Cycle counts a
        free against the abandonment of its slot, described below. Then, in three rounds, every bank is filled with
        valid one-granule slots over seven groups of 16 slot indices (two in the last round), the slot at pair 0 of
        each group is broken by the slot at pair 1, and every slot is read. The abandoned runs lie above granule 96
-       in the first two rounds. Last come three overwrites of a valid slot in each bank. FREE_GRANULES must return
-       to 128. About 44,000 cycles.
+       in the first two rounds. Then come three overwrites of a valid slot in each bank. Last, each of the 256 slot
+       indices is freed while empty, ingested, and ingested again 0 to 9·BATCH + 18 cycles after its last beat,
+       with a third claim after the publication bound. Every extra claim must be rejected and every slot must read
+       back its first data. FREE_GRANULES must return to 128. About 54,000 cycles.
      - R4, review case 3, ordering table
    * - ``+test=random +seed=2``, ``+test=random +seed=3``
      - Random mixed traffic with idle gaps, frees, reads of empty slots and CTRL changes.
@@ -224,8 +228,8 @@ design files of the same name, which is how we showed that it fails: a copy of `
 Results
 -------
 
-We ran every run with Verilator 5.046 (``make bench``) on the RTL of commit ed104b7 at ``BATCH`` = 4. Together they
-take about 30 seconds of simulation (order about 10 s, errors about 5.5 s), against the limit of 40, and every run
+We ran every run with Verilator 5.046 (``make bench``) on the RTL of commit 9f1cb1e at ``BATCH`` = 4. Together they
+take about 33 seconds of simulation (order about 11 s, errors about 6.5 s), against the limit of 40, and every run
 passes. The four-state check passes on the same RTL. The coverage figures below were taken on the RTL of d3dd9fb, before the later
 changes to ``acc_alloc``, ``acc_apb_bridge``, ``acc_ingest``, ``acc_regs`` and ``acc_top``, and have not been taken
 again. The mutant figures were taken again on b18f0fb.
@@ -284,6 +288,9 @@ What is not reached:
 Mutants
 ~~~~~~~
 
+Top level
+^^^^^^^^^
+
 ``signoff run signoff/acc_top.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic, and
 runs all twelve runs on each. The draw depends only on the RTL, so the same mutants came up in every attempt on one
 RTL. Most mutants keep their numbers when other modules change, but not all, so each number below is given with the
@@ -318,6 +325,9 @@ RTL of its draw. A mutant proved equivalent is replaced by another and not count
    * - as it stands (RTL of ed104b7)
      - 27 caught
      - 20 caught
+   * - with the bank-level tests below (RTL of 9f1cb1e)
+     - 27 caught
+     - 20 caught
 
 Both bars are met on ed104b7, where the report gives:
 
@@ -325,6 +335,8 @@ Both bars are met on ed104b7, where the report gives:
 
    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
    control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+The report on 9f1cb1e gives the same two lines, with the same three survivors (5, 13 and 18).
 
 The draw on 6760e05 left six survivors. Mutants 11 and 94, which survived on b18f0fb, were caught on 6760e05 by the
 regs and ctrl runs. We traced each survivor and added the tests below.
@@ -408,6 +420,109 @@ These tests add about 18,000 cycles to the full run, which now takes 3.8 s, and 
        been cancelled, and the specification allows either. Once the APB half drops its request, the core half returns
        to idle within a few ``clk`` cycles, well inside the four ``pclk`` cycles of the reset.
 
+Bank level
+^^^^^^^^^^
+
+``signoff run signoff/acc_bank.toml --only mutants`` draws 30 mutants over ``acc_bank`` and its submodules and 20 in
+their control logic. The bank is tested where it stands, so each mutant is simulated in all eight bank instances by
+the same twelve runs of the top-level bench. Both draws below are on the RTL of 9f1cb1e, and no mutant was proved
+equivalent in either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - as it was on 9f1cb1e
+     - 25 caught
+     - 16 caught
+   * - with the overwrites around publication and the claims of slots freed while written
+     - 28 caught
+     - 17 caught
+
+The report now gives:
+
+.. code-block:: text
+
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Bank slot indices are given in decimal and bench slots as {batch, pair} in hexadecimal, as the bench prints them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor on 9f1cb1e
+     - What it changes
+     - Answer
+   * - 11, ``acc_bank``, bit 1 of the term of index 124 in the claim lookup stuck at 0
+     - a claim of index 124 sees a VALID slot as WRITING and a WRITING_FREED slot as EMPTY, so a claim of a slot that
+       was freed while written is accepted before the slot would have been published
+     - caught by the order run. The accepted claim leaves the slot WRITING_FREED, and the old buffer's publication
+       then makes it EMPTY while the new buffer fills. The later free finds it EMPTY, and the new slot publishes as
+       VALID. Slot 3cc (bank 4) returns data after its free window, and FREE_GRANULES4 reads 126 against 128.
+   * - 14, ``acc_write``, bit 2 of the reset value of the rows left of slot buffer 3 inverted
+     - the count resets to 4 instead of 0
+     - unobservable. The count is loaded with the slot's row total by the classification that sets the buffer's
+       classified flag. Publication reads it only with that flag set, and the commits that count it down come
+       only from rows packed after classification. The reset value is never used.
+   * - 23, ``acc_bank``, index 53, ``next == EMPTY`` stuck at 1 in the claim of the slot state
+     - any claim of index 53 makes the slot WRITING, so a rejected claim of a VALID slot leaves it WRITING for good
+     - caught by the errors run. After an overwrite of the VALID slot 1d5 (bank 5, index 53), its reads return the
+       error instead of its data.
+   * - 27, ``acc_read``, bit 0 of the code stuck at 0 in the test for CODE_CONST
+     - a vertex other than the provoking one, in an attribute whose four components are all constant, is read as a
+       compressed word rather than as the stored copy
+     - unobservable. The packer stores the provoking vector of a compressed attribute in both halves, so the mutant
+       takes the vector from the other half's copy. Every component of such an attribute is CONST, so the decoder
+       takes no field from the word and returns the provoking vector in the same cycle. Only a residual read whose
+       data no output uses is added.
+   * - 28, ``acc_bank``, ``publish_freed`` inverted in the claim outcome at publication
+     - a claim that meets the publication of its own slot in the bank input stage is accepted when the slot
+       publishes as VALID, and rejected when it publishes as EMPTY after a free
+     - caught by the errors run. On this RTL the second claim meets the publication at gaps of 4 to 6 cycles, in 11
+       slots and for every kind of slot. Slot 088 and others then read back the data of the second claim.
+   * - 101, ``acc_read``, the base and count of a free's release loaded in every cycle
+     - ``rel_free_base`` and ``rel_free_count`` of the bank change in cycles with ``rel_free_valid`` low
+     - unobservable at the ports of ``acc_top``. The allocator registers base and count together with the valid flag
+       and uses them only while the flag is high, and in that cycle both versions loaded them from the same release.
+   * - 104, ``acc_write``, the packing-finished flag of the buffer at the fill pointer cleared in every cycle
+     - a buffer that has finished packing would be packed again if the pack pointer came back to it before it
+       publishes, which needs all four buffers packed ahead of the publication of the oldest
+     - not answered. With row queues of four entries a half we expect this never to happen, but we have not shown
+       it. The control bar is met without it.
+   * - 105, ``acc_bank``, index 166, the case item WRITING of a free turned into EMPTY
+     - a free of an EMPTY slot 166 leaves it WRITING_FREED for good, and a free of a WRITING slot leaves it WRITING
+     - caught by the errors run, in which every slot index is freed while empty before its first claim. Slot 566
+       (bank 6, index 166) then rejects that claim and reads the error.
+   * - 108, ``acc_write``, the base and count of a publication release loaded in every cycle
+     - ``rel_pub_base`` and ``rel_pub_count`` of the bank change in cycles with ``rel_pub_valid`` low
+     - unobservable at the ports of ``acc_top``, for the reason given for 101
+
+The tests added for these survivors are:
+
+- Errors run, overwrites around publication. Each of the 256 slot indices takes one slot in bank (index mod 8), which
+  is first freed while empty and must only set free_invalid. The slot is then ingested, and ingested again 0 to
+  9·BATCH + 18 cycles after its last beat. The gap steps by one cycle every four indices, and the kind of slot (raw,
+  mixed, one granule, small) goes round with the index. Where the gap allows, the four slots of a group send their
+  first claims back to back and their second claims in the same order, which shortens the run. A third claim of every
+  slot follows after the publication bound. Every second and third claim must be rejected, and every slot must read
+  back its first data.
+- Order run, claims of slots freed while written. Each slot index takes one raw slot in bank (index mod 8), which is
+  freed in the cycle after its last beat and ingested again two cycles later, so that the new first beat waits for
+  the free. The claim may come before or after the cycle in which the slot would have been published, and the bench
+  records it as accepted with ingest_overwrite and free_invalid both allowed. The slot is freed again after its new
+  last beat, and once the free window has passed it must read as empty with FREE_GRANULES back to 128.
+
+With hierarchical probes in a separate debug build, which the committed bench does not use, we counted on this RTL
+that all 256 claims of the order run met a WRITING_FREED slot and were rejected, and that 11 second claims of the
+errors run met the publication of their slot.
+
+These tests add about 9,500 cycles to the errors run and 6,400 to the order run. In the bench check
+(``signoff run signoff/acc_top.toml --only design,bench``) all twelve runs pass with the figures unchanged. They take
+32.5 s together, the order run 11.3 s and the errors run 6.5 s.
+
 Not tested
 ----------
 
@@ -419,5 +534,10 @@ Not tested
 - An APB reset shorter than four ``pclk`` cycles or with a clock stopped, which the specification excludes. Mutants
   5 and 18 can change an outcome only under such a reset.
 - The provoking vertex beyond the data that it returns, since at ``BATCH`` = 4 it changes no slot size (mutant 13).
+- Which way a claim goes when it follows a free of its slot while the slot is written. The ports do not show the
+  cycle in which the slot would have been published, so the order run accepts either outcome and checks only that
+  the slot ends empty.
+- The release base and count at the bank's outputs in cycles without their valid flag. The top never uses them
+  there (bank mutants 101 and 108).
 - Scan and ``test_mode``, which the scan shift simulation covers.
 - Gate-level runs, which sign-off runs on these same runs.

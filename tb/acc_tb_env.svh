@@ -335,6 +335,11 @@
   endfunction
 
   // INGEST EVENTS
+  // With timed_claims set, a claim whose outcome depends on timing is recorded as accepted, and ERROR may then have
+  // ingest_overwrite and free_invalid set. The test must free such a slot after its last beat and read it only after
+  // the free window, where either outcome reads as empty.
+  bit timed_claims = 1'b0;
+
   function void on_beat(int s, logic [255:0] data, int t);
     int e;
     int outcome;
@@ -354,7 +359,11 @@
       fill_slot = s;
       fill_count = 0;
       outcome = claim_outcome(s, t);
-      if (outcome < 0) begin
+      if (outcome < 0 && timed_claims) begin
+        error_maybe[ERR_OVERWRITE] = 1'b1;
+        error_maybe[ERR_FREE] = 1'b1;
+        outcome = 1;
+      end else if (outcome < 0) begin
         fail($sformatf("bench made a claim of slot %03x whose outcome depends on timing", s));
         outcome = 0;
       end
@@ -1488,6 +1497,9 @@
     // SECOND FREES AND FREES AT PUBLICATION
     second_free_while_writing();
     free_at_publication();
+
+    // CLAIM OF A SLOT FREED WHILE WRITTEN
+    claim_after_free_while_writing();
     check_counters("order");
     empty_store("order");
     log_results = 1'b0;
@@ -1795,6 +1807,44 @@
         read_q[i % 4].push_back(random_read_of(order[i]));
       check_store($sformatf("frees around publication, pass %0d", pass));
     end
+  endtask
+
+  // CLAIM OF A SLOT FREED WHILE WRITTEN
+  // Each slot index takes one raw slot, in bank (index % 8), which is freed in the cycle after its last beat and
+  // ingested again two cycles later. The new first beat waits for the free, and its claim may meet the slot before or
+  // after the publication that would have been, so either outcome is accepted. The slot is freed again after its new
+  // last beat, and must then read as empty and hold no granules.
+  task claim_after_free_while_writing();
+    int slots [$];
+    int s;
+    int entry;
+    int since;
+    empty_store("before claims of slots freed while written");
+    timed_claims = 1'b1;
+    for (int index = 0; index < 256; index++) begin
+      s = slot_at(index % 8, index);
+      if (slot_queued[s] || free_queued[s] != 0 || claim_outcome(s, vif.cycle) != 1) begin
+        fail($sformatf("claim after free: slot %03x is not empty", s));
+        continue;
+      end
+      since = vif.cycle;
+      push_slot(s, KIND_RAW);
+      push_idle(2);
+      push_slot(s, KIND_MIXED);
+      wait_first_beat(s, since);
+      entry = claim_head[s];
+      while (claim_last[s][entry] == NEVER)
+        tick();
+      queue_free(s);
+      wait_ingest();
+      queue_free(s);
+      slots.push_back(s);
+    end
+    timed_claims = 1'b0;
+    settle();
+    foreach (slots[i])
+      read_q[i % 4].push_back(random_read_of(slots[i]));
+    check_store("claims of slots freed while written");
   endtask
 
   // FULL BANK
@@ -2502,6 +2552,63 @@
     check_error_flags("abandonment among valid slots");
   endtask
 
+  // OVERWRITES AROUND PUBLICATION
+  // Each slot index takes one slot, in bank (index % 8), which is freed while empty, ingested, and ingested again 0 to
+  // 9 BATCH + 18 cycles after its last beat. The gap steps by one cycle every four indices, and the kind of slot goes
+  // round with the index, so for each kind some second claim meets the publication of its slot in the bank input
+  // stage. A third claim follows once every slot is published. Both claims must be rejected and leave the first data
+  // in place.
+  task overwrite_at_publication();
+    int kinds [4] = '{KIND_RAW, KIND_MIXED, KIND_ONE, KIND_SMALL};
+    int slots [$];
+    int s;
+    int gap;
+    for (int index = 0; index < 256; index++) begin
+      s = slot_at(index % 8, index);
+      if (slot_queued[s] || free_queued[s] != 0 || claim_outcome(s, vif.cycle) != 1) begin
+        fail($sformatf("overwrite at publication: slot %03x is not empty", s));
+        continue;
+      end
+      slots.push_back(s);
+    end
+
+    // FREES OF EMPTY SLOTS
+    // They must set free_invalid and change nothing else, so the first claims below succeed.
+    foreach (slots[i])
+      queue_free(slots[i]);
+    while (free_q.size() > 0)
+      tick();
+
+    // FIRST AND SECOND CLAIMS
+    // The four slots of a group go to four banks. Where the gap allows, their first claims go back to back and their
+    // second claims follow in the same order, so the other slots' beats fill part of each gap.
+    for (int group = 0; group < slots.size(); group += 4) begin
+      int size;
+      size = (slots.size() - group < 4) ? slots.size() - group : 4;
+      gap = (group / 4) % (9 * BATCH + 19);
+      if (gap >= BATCH * (size - 1)) begin
+        for (int i = group; i < group + size; i++)
+          push_slot(slots[i], kinds[i % 4]);
+        push_idle(gap - BATCH * (size - 1));
+        for (int i = group; i < group + size; i++)
+          push_slot(slots[i], kinds[(i + 1) % 4]);
+      end else begin
+        for (int i = group; i < group + size; i++) begin
+          push_slot(slots[i], kinds[i % 4]);
+          push_idle(gap);
+          push_slot(slots[i], kinds[(i + 1) % 4]);
+        end
+      end
+    end
+    wait_ingest(40000);
+    wait_until(vif.cycle + PUBLISH_BOUND + 2);
+
+    // THIRD CLAIMS OF PUBLISHED SLOTS
+    foreach (slots[i])
+      push_slot(slots[i], KIND_ONE);
+    check_store("overwrites around publication");
+  endtask
+
   // INGEST ERRORS
   task test_errors();
     int a;
@@ -2576,6 +2683,10 @@
     for (int round = 0; round < 24; round++)
       push_slot(targets[7 - round % 8], round % 2 ? KIND_RAW : KIND_ONE);
     check_store("repeated overwrites");
+    empty_store("repeated overwrites");
+
+    // OVERWRITES AROUND PUBLICATION
+    overwrite_at_publication();
     empty_store("errors");
     check_counters("errors");
   endtask
