@@ -1,0 +1,61 @@
+top-8: the top on the bank's final views, clock tree and routing
+================================================================
+
+Run top-8 placed the top on the views of the bank-8 ECO database (``make top-views``, 4 threads), with the bus
+registers of the halves, the allocator's parallel search, the count relays in the allocator regions and the scan
+output buffers at their ports. It was built from the RTL of ed104b7; the later RTL commit 9f1cb1e changes only
+simulation checks outside synthesis. The clock tree and routing were run from its placed database by the ORFS targets
+directly, because that commit changed the stage stamps' inputs.
+
+.. image:: acc_top_cts.png
+   :width: 700
+
+Placement
+---------
+
+::
+
+    worst slack max -110.66
+    tns max -30833.66
+    u_free_queue/entry_counts[130]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  888.9  999.5 -110.7 (VIOLATED)
+
+568 endpoints fail, in the free queue (-111 ps, from the banks' ``wr_demand`` through the scheduler), the allocators'
+free map (-93 ps), the scheduler (-82 ps) and four bits of the bus into ``u_bank7`` (-68 ps). The scan outputs and
+the count relays, which top-7 missed by 1,475 and 178 ps, meet.
+
+Clock tree
+----------
+
+The first attempt stopped after 33 minutes on a Tcl error in the clock report, before its database was written. The
+second repaired setup on the worst tenth of the endpoints and hold with at most 20% more cells.
+
+::
+
+    worst slack max -231.49
+    worst slack min -122.35
+    tns max -217656.62
+    top_clock: registers      slow   5274 pins  insertion min  910.5  max 1220.8  mean 1081.3  skew 310.4 ps
+    top_clock: bank pins      slow      8 pins  insertion min  501.1  max  695.7  mean  592.7  skew 194.6 ps
+    top_clock: bank flops min slow      8 pins  insertion min  691.8  max  886.3  mean  783.4  skew 194.6 ps
+    top_clock: bank flops max slow      8 pins  insertion min  748.7  max  943.3  mean  840.3  skew 194.6 ps
+    top_clock: all            slow  skew over the top's registers and the banks' flops 529.1 ps
+
+The tree builder made a tree of 6 buffer levels for the eight bank pins and one of 13 for the 5,274 registers. The
+banks' flops arrive about 240 ps ahead of the mean register, so paths into the banks lose that much and paths out of
+them fail hold (-146 ps on ``g_alloc[4].u_alloc/rel_base_q[16]``, which hold repair could not fix). The registers'
+own insertion of 910 to 1,221 ps over a row 1 mm long is the other cause of the setup misses. The banks' views give
+a clock tree path of 191 to 248 ps, so the bank pins should lead the registers by about that much, not by 490 ps.
+The tree needs its trunk along the north strip and the banks balanced at their views' latency, which the next run
+takes up.
+
+Global routing
+--------------
+
+Global routing did not converge. After 20 of its 30 extra passes the congestion report still listed 20,000 tiles
+with overflow, about 30,800 tracks over, of which 25,600 lie between x = 400 and 600 um and 18,900 above y = 140 um:
+the north centre, where the ingest, the allocators of banks 3 and 4, both halves' 266-bit buses and the free copies
+from the south meet. It was stopped there.
+
+A second routing of the same clock tree database (``FLOW_VARIANT=dirty``) keeps the overflow
+(``-allow_congestion``, 10 passes) and bounds detailed routing to ten passes, to give a routed database and GDS for
+the sign-off run, however dirty.
