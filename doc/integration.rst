@@ -87,8 +87,13 @@ to the input delay, and the chip must capture an output within the output delay.
      - ``apb_*``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - control and test
 
-Pin layers and exact positions are those of the LEF view. The outline is long and narrow (about 5.5:1, first estimate
-1,020 x 185 um) and is fixed at RTL freeze. The block uses every layer up to M9 (signals on M1 to M7 and its power mesh
+The scan ports carry nothing in functional mode. There the block times the core chains' serial ports as core ports
+with 40% of the period outside over two cycles, and the APB chain's as APB ports, so the chip need not time them in
+functional mode beyond that. In mode ``shift`` they have the shift budget of 4 ns at 10 ns.
+
+Pin layers and exact positions are those of the LEF view. The outline is long and narrow (about 5.5:1) and is derived
+at RTL freeze as 1,089.5 x 200.8 um (the plan, section RTL freeze). The views of the current database are 1,060.2 x
+196.3 um. The block uses every layer up to M9 (signals on M1 to M7 and its power mesh
 on M8 and M9), so chip signals route around it.
 
 Power
