@@ -3,7 +3,7 @@ export PLATFORM = asap7
 
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
-BANK_VIEWS ?= $(PROJECT_DIR)/build/acc_bank/results/asap7/acc_bank/base
+BANK_VIEWS ?= $(PROJECT_DIR)/build/acc_bank/results/asap7/acc_bank/eco
 
 # The kit copy lacks the withdrawn SRAM shape, so nothing can pick it up.
 export PLATFORM_DIR = $(PROJECT_DIR)/build/kit/asap7
