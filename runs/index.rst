@@ -184,6 +184,17 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 router violations; drc passed
      - 43,139 standard cells after the ECO
      - 9,886 with SRAMs, 55% of the core
+   * - top-8
+     - acc_top
+     - 4
+     - clock tree on the bank's final views; global routing did not converge
+     - -110.7 placed, -231 after the tree
+     - -30.8 placed, -217.7 after the tree
+     - -122 after the tree
+     - about 30,800 tracks after 20 passes
+     - not run
+     - 72,040 standard cells after the tree
+     - not recorded
 
 Records:
 
@@ -194,3 +205,4 @@ Records:
 - ``top_place.rst``: top-1 to top-7, the placements of the top and the RTL and flow changes between them.
 - ``bank_route.rst``: bank-7, the bank routed to GDS.
 - ``bank_eco.rst``: bank-8, the bank rebuilt, its ECO and its first whole sign-off run.
+- ``top_back_end.rst``: top-8, the top on the bank's final views, its clock tree and the routing that did not converge.

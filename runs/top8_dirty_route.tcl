@@ -9,3 +9,12 @@ foreach net [$block getNets] {
   }
 }
 puts "dirty_route: $cleared nets without their non-default rule"
+
+# The flow's incremental global routing after power recovery has no -allow_congestion of its own.
+rename global_route global_route_flow
+proc global_route {args} {
+  if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  global_route_flow {*}$args
+}

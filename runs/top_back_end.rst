@@ -56,6 +56,35 @@ with overflow, about 30,800 tracks over, of which 25,600 lie between x = 400 and
 the north centre, where the ingest, the allocators of banks 3 and 4, both halves' 266-bit buses and the free copies
 from the south meet. It was stopped there.
 
-A second routing of the same clock tree database (``FLOW_VARIANT=dirty``) keeps the overflow
-(``-allow_congestion``, 10 passes) and bounds detailed routing to ten passes, to give a routed database and GDS for
-the sign-off run, however dirty.
+A second routing of the same clock tree database (``runs/top8_dirty_route.sh``, ``FLOW_VARIANT=dirty``) was meant to
+give a routed database however dirty, for a sign-off run of the top. With ``-allow_congestion`` alone the global
+router dropped the clock nets' wide-wire rules one net at a time and started its overflow passes again for each, about
+ten minutes a net. With the 22 rules cleared first and two passes it finished with the overflow kept:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          9364883       2413474           25.77%            25 / 29 / 174129
+
+Detailed routing on that (10 threads, at most five passes) reported 140,330 violations 20% into its first pass after
+seven minutes and was stopped. The top therefore has no routed database, GDS or views in this run, and its whole
+sign-off run was not made.
+
+Checks on the clock tree database
+---------------------------------
+
+- ``signoff run signoff/acc_top.toml --early`` on ``4_cts.odb``: lock, placement, constrained, exceptions and sdc
+  pass (SIGNOFF PARTIAL); the other checks need the routed database.
+- SLVT share (``scripts/check_vt_mix.tcl`` on ``4_cts.odb``): 19.8% of 72,040 cells, within 35%.
+- Scan shift simulation of all 37 chains on the netlist written from ``4_cts.odb`` with the bank's ECO netlist: see
+  the README for its result.
+- Not run on the top: flat timing, IR drop, DRC and LVS, which need the routed database and its SPEF.
+
+Next run
+--------
+
+- Clock tree: a trunk along the north strip, and the banks' clock pins leading the registers by their views' 191 to
+  248 ps instead of about 490 ps.
+- Routing at the north centre: the free copies that cross from the south, both halves' buses and the allocators of
+  banks 3 and 4 meet in the 96 um ingest region and beside it. The frozen outline is 29 um longer and 4.5 um taller,
+  and the halves' registers can stand further out along the strip.

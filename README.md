@@ -10,9 +10,10 @@ the withdrawn 256x128 shape onto four 256x64 macros a bank.
 ![acc_top after its clock tree: eight banks in one row, 1060 x 196 um](runs/acc_top_cts.png)
 
 The design is not signed off. The bank is routed, through its ECO, and its whole sign-off run passes every check but
-one (`rtl`, open). The top has a clock tree but misses setup and hold by a wide margin, and its routing is described
-under Status below. The RTL is frozen at commit 9f1cb1e (see the plan, section RTL freeze); the outline derived at the
-freeze is not built yet.
+one (`rtl`, open). The top has a clock tree that misses setup and hold by a wide margin, and its global routing did not
+converge at the north centre, so the top has no routed database, GDS or views and no whole sign-off run yet
+(runs/top_back_end.rst). The RTL is frozen at commit 9f1cb1e (see the plan, section RTL freeze); the outline derived
+at the freeze is not built yet.
 
 ## Targets and results
 
@@ -23,8 +24,9 @@ freeze is not built yet.
 | Write rate, conflict-free offsets | 2.0 vectors a cycle | 2.000 (also 2.000 into one bank, `test=raw`) | same |
 | Read rate, random offsets | 2.5 a cycle | 3.252 | same |
 | Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.5% of branches | same |
+| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI at 6bc9a7d |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | same |
-| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | `signoff --only mutants` on acc_top at 9c7fee5 |
+| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | CI at 6bc9a7d |
 | Withdrawn shape absent | no `fakeram_256x128` at any level | none in the bank's netlists and databases or the top's netlist | `make check-withdrawn` |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | setup +10.2 ps, hold +6.5 ps | bank-8, sign-off run |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | met | bank-8, sign-off run |
@@ -37,7 +39,9 @@ freeze is not built yet.
 | Top setup and hold after the clock tree | no negative slack | setup -231 ps, hold -122 ps (open) | top-8 |
 | Top clock skew over core registers and bank flops | balanced | 529 ps at the slow corner (open) | top-8, clock report |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 43,139 a routed bank, 72,040 at the top after the tree, about 417,000 in all | bank-8, top-8 |
-| Static IR drop, top | 1.5% | see Status | |
+| Vt mix, top | SLVT at most 35% of cells | 19.8% after the clock tree | top-8, `scripts/check_vt_mix.tcl` |
+| Static IR drop, DRC, LVS, top | 1.5%; no class of error beyond a stock block's | not run: no routed top | |
+| Flat timing across the hierarchy | no negative slack | not run: no routed top | |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
@@ -47,9 +51,14 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_bank: `signoff run signoff/acc_bank.toml --record` on the ECO database gives SIGNOFF OPEN, 26 checks passed and
   `rtl` open (1,159 registers of `u_pack` whose next state the prover does not match to the RTL; the gate-level runs of
   both netlists pass). Its figures are in `runs/signoff.csv`.
-- acc_top: see `runs/top_back_end.rst` for the clock tree, the routing and the sign-off run of run top-8.
+- acc_top: run top-8 placed and built a clock tree on the bank's final views. Global routing did not converge (about
+  30,800 tracks over at the north centre), and a routing that kept the overflow stopped in detailed routing with over
+  140,000 violations. `signoff run --early` on the clock tree database passes lock, placement, constrained, exceptions
+  and sdc. The causes and the next run are in `runs/top_back_end.rst`.
 - Own checks: the scan shift simulation, the Vt mix, the bank utilization and the withdrawn-shape check ran on the
-  bank's final views. Flat timing and the top's own checks are described in `runs/top_back_end.rst`.
+  bank's final views, and the Vt mix and scan shift on the top's clock tree database. Flat timing has not run, for
+  want of a routed top.
+- CI (`.ci/run` on a fresh clone of 6bc9a7d): 8 steps passed, mutants and coverage of the top's draw included.
 
 ## Using it
 
