@@ -76,8 +76,8 @@ Checks on the clock tree database
 - ``signoff run signoff/acc_top.toml --early`` on ``4_cts.odb``: lock, placement, constrained, exceptions and sdc
   pass (SIGNOFF PARTIAL); the other checks need the routed database.
 - SLVT share (``scripts/check_vt_mix.tcl`` on ``4_cts.odb``): 19.8% of 72,040 cells, within 35%.
-- Scan shift simulation of all 37 chains on the netlist written from ``4_cts.odb`` with the bank's ECO netlist: see
-  the README for its result.
+- Scan shift simulation on the netlist written from ``4_cts.odb`` with the bank's ECO netlist (``make scan-sim-top``
+  with ``SCAN_SIM_TOP_NETLIST`` set to it): ``scan_shift: PASS, 37 chains``.
 - Not run on the top: flat timing, IR drop, DRC and LVS, which need the routed database and its SPEF.
 
 Next run

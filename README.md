@@ -35,6 +35,7 @@ at the freeze is not built yet.
 | Bank utilization | 52% | 49.7% placed, 55.4% routed | bank-8, `make bank-utilization` |
 | Vt mix | SLVT at most 35% of cells | 8.4% in the routed bank | bank-8, `make vt-mix` |
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-8, `make scan-sim-bank` |
+| Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-8, `make scan-sim-top` with that netlist |
 | Top timing at placement, slow corner | WNS no worse than -47 ps | -110.7 ps, TNS -30.8 ns (open) | top-8 (runs/top_back_end.rst) |
 | Top setup and hold after the clock tree | no negative slack | setup -231 ps, hold -122 ps (open) | top-8 |
 | Top clock skew over core registers and bank flops | balanced | 529 ps at the slow corner (open) | top-8, clock report |
