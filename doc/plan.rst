@@ -756,16 +756,18 @@ from its own count if it differs. Per-cycle throughput does not depend on ``BATC
      - about 35,250 instances (bank-5)
    * - top cells, placed
      - 18,000
-     - 43,496 at synthesis and 61,162 placed with repair (run top-4)
+     - 54,863 at synthesis (with the eight banks as black boxes) and 72,040 after the clock tree with repair (run
+       top-8)
    * - chosen ``BATCH``
      - 8
      - 4
 
 Every ``BATCH`` gives a bank above the planned 24,000 cells, and the count falls with ``BATCH``, so ``BATCH`` is 4.
 The four slot buffers then hold 4,096 flip-flops, and the buffer rule above holds with 2 cycles to spare. The top's
-size is corrected to its own count: the one-cycle first-fit search and mark over 128 granules, shared by reservation
-and re-placement, costs about 3,200 cells an allocator. The bank and top sizes together make about 340,000 placed
-cells against the planned 210,000, which moves the outline. The outline is fixed at RTL freeze from these counts.
+size is corrected to its own count: the one-cycle first-fit search and mark over 128 granules, with the reservation
+and every re-placement size searched in parallel, costs about 4,400 cells an allocator. The bank and top sizes
+together make about 417,000 cells after routing of the bank and the top's clock tree (bank-8, top-8) against the
+planned 210,000, which moves the outline. The outline is fixed at RTL freeze from these counts.
 
 Model checking
 --------------
