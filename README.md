@@ -27,7 +27,7 @@ at the freeze is not built yet.
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI at 6bc9a7d |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | same |
 | Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | CI at 6bc9a7d |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the bank's netlists and databases or the top's netlist | `make check-withdrawn` |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the bank's synthesized, placed and final netlists and databases, or in the top's synthesized netlist and clock tree database | `make check-withdrawn`, `scripts/check_withdrawn.py` on bank-8 and top-8 |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | setup +10.2 ps, hold +6.5 ps | bank-8, sign-off run |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | met | bank-8, sign-off run |
 | Bank static IR drop | 1.0% | 0.45% (VSS), 0.40% (VDD) | bank-8, sign-off run |
