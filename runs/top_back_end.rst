@@ -80,6 +80,43 @@ Checks on the clock tree database
   with ``SCAN_SIM_TOP_NETLIST`` set to it): ``scan_shift: PASS, 37 chains``.
 - Not run on the top: flat timing, IR drop, DRC and LVS, which need the routed database and its SPEF.
 
+Clock tree without repair
+-------------------------
+
+To separate the tree from the repairs after it, the tree was built twice more from the placed database of top-8 in a
+session that keeps the M5 wire RC that the tree builder used (``FLOW_VARIANT=ctsa`` and ``ctsb``, no repair after
+it), once as in the flow and once with ``-no_insertion_delay``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner (ps)
+     - Flow tree, M5 RC, no repair
+     - ``-no_insertion_delay``, M5 RC, no repair
+     - Flow tree with repair, platform clock RC (``4_cts.odb``)
+   * - core registers, insertion
+     - 731 to 939
+     - 676 to 901
+     - 911 to 1,221
+   * - banks' flops, insertion
+     - 675 to 922
+     - 894 to 1,092
+     - 692 to 943
+   * - skew over registers and banks' flops
+     - 264
+     - 417
+     - 529
+   * - setup WNS, hold WNS
+     - -689, -894
+     - -636, -926
+     - -231, -122
+
+The tree as the flow builds it balances the banks' flops with the registers when it is timed with the RC it was
+built for. Timed later with the platform's clock wire estimate, whose resistance is 2.7 times that of M5, the
+registers' deeper tree reads about 250 ps later. Without the insertion delay the banks' flops come about 190 ps late,
+so the flow's setting stays. The next run must time the tree with the RC of the layers the clock is routed on, from
+the tree stage through routing.
+
 Next run
 --------
 
