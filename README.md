@@ -38,7 +38,7 @@ at the freeze is not built yet.
 | Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-8, `make scan-sim-top` with that netlist |
 | Top timing at placement, slow corner | WNS no worse than -47 ps | -110.7 ps, TNS -30.8 ns (open) | top-8 (runs/top_back_end.rst) |
 | Top setup and hold after the clock tree | no negative slack | setup -231 ps, hold -122 ps (open) | top-8 |
-| Top clock skew over core registers and bank flops | balanced | 529 ps at the slow corner (open) | top-8, clock report |
+| Top clock skew over core registers and bank flops | balanced | 529 ps at the slow corner with the platform's clock RC, 264 ps with the M5 RC the tree was built for (open) | top-8, clock report |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 43,139 a routed bank, 72,040 at the top after the tree, about 417,000 in all | bank-8, top-8 |
 | Vt mix, top | SLVT at most 35% of cells | 19.8% after the clock tree | top-8, `scripts/check_vt_mix.tcl` |
 | Static IR drop, DRC, LVS, top | 1.5%; no class of error beyond a stock block's | not run: no routed top | |
