@@ -59,7 +59,8 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - Own checks: the scan shift simulation, the Vt mix, the bank utilization and the withdrawn-shape check ran on the
   bank's final views, and the Vt mix and scan shift on the top's clock tree database. Flat timing has not run, for
   want of a routed top.
-- CI (`.ci/run` on a fresh clone of 6bc9a7d): 8 steps passed, mutants and coverage of the top's draw included.
+- CI (`.ci/run` on fresh clones of 6bc9a7d and 076a89a): 8 of 8 steps passed each time, mutants and coverage of the
+  top's draw included.
 
 ## Using it
 
