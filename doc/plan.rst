@@ -409,37 +409,46 @@ rounding of the bank to the row and track grids, the first estimate is 1,020 x 1
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that the README names. The outline follows from the bank runs. Bank-8 placed
-8,882 um2 of cells and macros (50% of its 17,859 um2 core) and ended at 9,886 um2 after the clock tree, routing and the
-ECO (55%), a growth of 1.11 from placement to routing. At 52% of the routed area the bank core is 9,886 / 0.52 =
-19,010 um2.
+The RTL is frozen at the commit that the README names. The outline follows from the bank runs and from the top's
+global routing. Bank-8 placed 8,882 um2 of cells and macros (50% of its 17,859 um2 core) and ended at 9,886 um2 after
+the clock tree, routing and the ECO (55%), a growth of 1.11 from placement to routing. At 52% of the routed area the
+bank core is 9,886 / 0.52 = 19,010 um2.
+
+The first freeze kept the strips of the estimate (15 um north, 30 um south) and the bank's aspect of 1.24. Top-8 showed
+that the strips cannot carry the top at that height. Its global routing ended about 30,800 tracks over, nearly all at
+the centre, and its placed netlist has about 2,300 nets across the centre line of the strips (200 to 530 in the north
+strip alone, 950 in the south strip alone and 820 that join both strips). The router derates M2, M4 and M6 to about
+20, 15 and 11 tracks a micron, 46 in all, so 45 um of strips give 2,070 tracks against 2,300 wires. At 60% use the
+strips need 2,300 / (46 x 0.6) = 83 um. We take 35 um north and 53 um south (88 um, 57% at the centre), since the
+return chains and the scheduler make the south strip the busier one.
+
+Taller strips at the bank height of the first freeze would take the outline to 4.5:1. The bank is therefore set to
+the plan's height of 136 um and widened to hold the same 19,010 um2, which keeps the row near 5.5:1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - At freeze
-     - Built by the current flow (bank-8, top-8)
+     - Built by top-8 (bank-8)
    * - bank core
-     - 123.8 x 153.5 um (19,010 um2, aspect 1.24)
+     - 139.7 x 136.1 um (19,010 um2)
      - 120.1 x 148.9 um (17,859 um2)
    * - bank outline
-     - 124.9 x 154.6 um
+     - 140.8 x 137.2 um
      - 121.2 x 150.0 um
    * - bank step and channel
-     - 134.784 um, 9.9 um
+     - 150.720 um, 9.9 um
      - 131.136 um, 10.0 um
+   * - strips
+     - 35 um north, 53 um south, 20 um west
+     - 15 um north, 30 um south, 20 um west
    * - top die
-     - 1,089.5 x 200.8 um (5.43:1)
+     - 1,216.9 x 226.5 um (5.37:1)
      - 1,060.2 x 196.3 um (5.40:1)
-   * - top core
-     - 1,088.4 x 199.7 um (217,300 um2)
-     - 1,059.2 x 195.2 um (206,760 um2)
 
-The strips stay at 15 um north, 30 um south and 20 um west, with 0.54 um margins, and the top outline is derived from
-the bank outline by the same rule as in the flow. The current flow still builds the outline of the right-hand column,
-at 46% of the bank core at the floorplan, and the frozen outline is built by the next run. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test.
+The margins are 0.54 um at both levels. The bank origins step on a 0.192 um grid, which keeps the banks' pins on the
+top's M7 tracks. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 The channels carry no cells. The one between ``u_bank3`` and ``u_bank4`` carries the few signals between the north and
 south centres (the check of ingest against queued frees). Signals to and from the registers run through the west end,
@@ -683,8 +692,7 @@ Routing layers and Vt mix
 
 The banks route on M1 to M6 with their pins on M6. The top routes signals on M1 to M7 and carries power only on M8
 and M9 above that. The banks block M1 to M6 and M7 is vertical, so all east-west top wiring runs in the strips, on M2,
-M4 and M6. At the centre crossing of the south strip the return chains need 4 x 130 wires on each side, against about
-1,900 horizontal tracks in 30 um. The north strip's ingest bus needs about 270 wires against about 960 tracks in 15 um.
+M4 and M6. The strips are sized for them in the section RTL freeze.
 
 SLVT cells may be at most 35% of the cells at each level, and LVT is unrestricted. The share is counted on the final
 netlist of each level.

@@ -17,8 +17,9 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set grid 0.192
 set margin 0.54
 set west_end 20.0
-set north_strip 15.0
-set south_strip 30.0
+# The strips carry every east-west wire of the top, about 2,300 at the centre, in 46 routable tracks a micron.
+set north_strip 35.0
+set south_strip 53.0
 set channel 10.0
 set bank_step [expr {floor(($bank_width + $channel) / $grid) * $grid}]
 set bank_x [expr {ceil(($margin + $west_end) / $grid) * $grid}]
