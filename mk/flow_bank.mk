@@ -46,7 +46,7 @@ kit:
 	cd $(PROJECT_DIR) && scripts/kit_setup.sh build/kit
 
 bank-synth: kit
-	$(call bank_stage,synth,FLOORPLAN,$(BANK_RTL) $(BANK_FLOW)/func.sdc,$(KIT_STAMP),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call bank_stage,synth,FLOORPLAN,$(BANK_RTL) $(BANK_FLOW)/func.sdc $(BANK_FLOW)/canonicalize.tcl,$(KIT_STAMP),do-yosys-canonicalize do-yosys do-1_synth)
 
 bank-floorplan: bank-synth
 	$(call bank_stage,floorplan,PLACEMENT,$(BANK_FLOW)/floorplan.tcl $(BANK_FLOW)/pdn.tcl $(PROJECT_DIR)/flow/common/scan_swap.tcl,$(BANK_WORK)/stamps/synth,do-floorplan)

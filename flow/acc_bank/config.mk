@@ -33,6 +33,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
                          acc_read.sv \
                          acc_decode.sv \
                          acc_bank.sv)
+export SYNTH_CANONICALIZE_TCL = $(BANK_DIR)/canonicalize.tcl
 export SDC_FILE = $(BANK_DIR)/func.sdc
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -40,12 +41,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# Until the RTL freezes, the core follows the synthesized cells and the SRAMs. The scan swap adds 0.073 um2 a flop
-# (SDFHx1 over DFFHQNx1) and placement repair about 7%, which takes 46% at the floorplan to 52% once placed.
-# Its shape keeps the row of eight banks with its strips at 5.5:1, and the margin holds the pins clear of the M6 straps.
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1.24
-export CORE_MARGIN = 0.54
+# The outline frozen with the RTL: 19,010 um2 of core holds the routed cells and macros at 52%. The core is 136.08 um
+# high, the plan's bank height, so that the row of eight banks keeps its 5.5:1 outline with strips tall enough for the
+# top's buses. The margin holds the pins clear of the M6 straps.
+export DIE_AREA = 0 0 140.778 137.16
+export CORE_AREA = 0.54 0.54 140.238 136.62
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(BANK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
