@@ -490,8 +490,13 @@ Bank slot indices are given in decimal and bench slots as {batch, pair} in hexad
    * - 104, ``acc_write``, the packing-finished flag of the buffer at the fill pointer cleared in every cycle
      - a buffer that has finished packing would be packed again if the pack pointer came back to it before it
        publishes, which needs all four buffers packed ahead of the publication of the oldest
-     - not answered. With row queues of four entries a half we expect this never to happen, but we have not shown
-       it. The control bar is met without it.
+     - unobservable at the ports of ``acc_top``, by the argument below and by simulation, not by proof. The flag
+       is read only in ``pack_ready`` at the pack pointer, and the mutant only clears it, so it can matter only with
+       the pack pointer back on a busy, packed buffer b. That needs b+1 to b+3 packed after b. Every slot puts at
+       least two rows into each half, and each half's row queue holds four, so by then both halves have committed
+       b's rows and two more. The scheduler never gives two write grants in a row that both carry a free, so one of
+       those two grants writes b's header and publishes b, which clears its busy flag first. A bank driven with a
+       free on every write grant could show the mutant, which ``acc_top`` never does.
    * - 105, ``acc_bank``, index 166, the case item WRITING of a free turned into EMPTY
      - a free of an EMPTY slot 166 leaves it WRITING_FREED for good, and a free of a WRITING slot leaves it WRITING
      - caught by the errors run, in which every slot index is freed while empty before its first claim. Slot 566
@@ -514,6 +519,12 @@ The tests added for these survivors are:
   the free. The claim may come before or after the cycle in which the slot would have been published, and the bench
   records it as accepted with ingest_overwrite and free_invalid both allowed. The slot is freed again after its new
   last beat, and once the free window has passed it must read as empty with FREE_GRANULES back to 128.
+
+For mutant 104 a probe bound into every ``acc_write`` of a separate debug build, which the committed bench does not use,
+found the fill pointer resting on the oldest busy, packed buffer for 27 to 40 cycles a bank in the full run, but the
+pack pointer never more than two buffers ahead of it. The mutant made by hand in that build passed all twelve runs,
+and per-cycle hashes of all eight banks' outputs, ``pack_ready``, commits and last pack steps matched the unchanged
+RTL over the twelve runs and four stress runs of one-granule, raw, mixed and small slots into bank 0.
 
 With hierarchical probes in a separate debug build, which the committed bench does not use, we counted on this RTL
 that all 256 claims of the order run met a WRITING_FREED slot and were rejected, and that 11 second claims of the
