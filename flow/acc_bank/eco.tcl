@@ -58,7 +58,7 @@ dict for {net_name pin_names} $slow_loads {
   set x_sum 0
   set y_sum 0
   foreach pin_name $pin_names {
-    lassign [[$block findITerm $pin_name] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
     set x_sum [expr {$x_sum + $x}]
     set y_sum [expr {$y_sum + $y}]
   }
