@@ -39,7 +39,11 @@ export POST_SYNTH_TCL = $(TOP_DIR)/post_synth.tcl
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
-export MACRO_ROWS_HALO_X = 1.08
+# The channels between banks get no rows, so they stay free of cells. Run top-9 placed about 2,800
+# cells of the free queue and its neighbours in the centre channel, which then overflowed by 43,000
+# tracks in global routing while the strips stayed nearly clear. Placement blockages there made
+# the global placer count their area into every region and diverge (GPL-0305).
+export MACRO_ROWS_HALO_X = 5.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
@@ -78,6 +82,7 @@ export TOP_BANK_LIB_slow = $(BANK_VIEWS)/acc_bank_slow.lib
 export TOP_BANK_LIB_fast = $(BANK_VIEWS)/acc_bank_fast.lib
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # The ASAP7 technology LEF has no antenna rules, so antenna repair has nothing to act on.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
