@@ -39,11 +39,7 @@ export POST_SYNTH_TCL = $(TOP_DIR)/post_synth.tcl
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
-# The channels between banks get no rows, so they stay free of cells. Run top-9 placed about 2,800
-# cells of the free queue and its neighbours in the centre channel, which then overflowed by 43,000
-# tracks in global routing while the strips stayed nearly clear. Placement blockages there made
-# the global placer count their area into every region and diverge (GPL-0305).
-export MACRO_ROWS_HALO_X = 5.0
+export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 

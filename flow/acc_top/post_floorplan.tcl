@@ -48,6 +48,17 @@ proc add_region {name boxes patterns} {
   puts "regions: $name holds $count instances"
 }
 
+# CENTRE CHANNEL
+# The channel between the two middle banks stays free of cells. Run top-9 placed about 2,800 cells
+# of the free queue and its neighbours there, and global routing then overflowed by 43,000 tracks
+# in and around it while the strips stayed nearly clear. Cutting the rows of every channel instead
+# (runs top-10 and top-10b) left the global placer with half-row registers and allocator buffers at the west end.
+# The global placer counts a blockage into the fixed area of every region, so only this one is set.
+set middle [expr {[llength $banks] / 2}]
+set bank_box [[lindex $banks $middle] getBBox]
+set west_box [[lindex $banks [expr {$middle - 1}]] getBBox]
+odb::dbBlockage_create $block [$west_box xMax] [$bank_box yMin] [$bank_box xMin] [$bank_box yMax]
+
 set ingest_half [expr {round(48.0 * $dbu)}]
 set ingest_x0 [expr {$center_x - $ingest_half}]
 set ingest_x1 [expr {$center_x + $ingest_half}]

@@ -1,0 +1,86 @@
+top-9 to top-11: the frozen outline, the channels and the routed top
+=====================================================================
+
+Top-8 did not route: its global routing ended about 30,800 tracks over at the centre of the row. The runs below
+rebuilt the bank at the outline of the RTL freeze (bank-10) and the top around it.
+
+Outline
+-------
+
+The placed netlist of top-8 has about 2,300 nets across the centre line of the strips. The router derates M2, M4 and
+M6 to about 46 tracks a micron of strip, so the 45 um of strips gave 2,070 tracks there. The strips are now 35 um
+north and 53 um south, and the bank keeps its frozen core area (19,010 um2) at the plan's height of 136 um, so the
+top is 1,216.9 x 226.5 um (5.37:1). The plan's section RTL freeze has the derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-8
+     - top-9 and later
+   * - bank outline
+     - 121.2 x 150.0 um
+     - 140.8 x 137.2 um
+   * - strips, north and south
+     - 15 and 30 um
+     - 35 and 53 um
+   * - top die
+     - 1,060.2 x 196.3 um
+     - 1,216.9 x 226.5 um
+
+Bank-9 and bank-10
+------------------
+
+Bank-9 built the bank at the new outline through its clock tree (setup +1.5 ps, hold +5.9 ps, no global routing
+overflow) and was stopped in detailed routing for the register-array fix below. Its early views served top-9.
+
+Bank-10 was synthesized with register arrays mapped to flip-flops word by word before the memory passes. Yosys had
+merged the two fixed-index words of ``u_pack``'s ``accumulator`` and ``data_position`` into one wide word named
+after the first, so the ``rtl`` check paired 1,159 registers wrongly:
+
+::
+
+    MEMORY_SHARE: Consolidating write ports of memory acc_pack.accumulator by address: Merging ports 0, 1 (address 0).
+    OPT_MEM_WIDEN: Widening base width of memory data_position in module acc_pack by factor 2.
+
+With the hook the ``rtl`` check passed on a synthesized netlist (8,963 of 8,973 registers proved, the other ten by
+64 random runs, outputs 180 of 180), for 0.2% more cell area (8,178.0 against 8,160.4 um2). The bank's ECO then
+stopped on a NULL terminal, because the slow pins of the rebuilt bank are scan-enable pins that ``findITerm`` did not
+resolve. It now finds them through the timer.
+
+top-9: the new outline
+----------------------
+
+Top-9 placed the top on bank-9's early views. Placement reached WNS -132.8 ps, TNS -33.0 ns. The worst path runs
+from ``half_data[89]`` to ``u_bank0/beat_data[89]`` (-132.8 ps) and the next from ``u_bank7/wr_demand`` through the
+scheduler to the free queue (-120.5 ps). A global routing of the placed database (10 passes, congestion allowed)
+ended with 58,120 tracks over, but the strips were nearly clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Overflow (tracks)
+   * - bank row, x = 500 to 700 um (the centre channel and its mouths)
+     - 43,187
+   * - bank row, elsewhere
+     - 857
+   * - north strip
+     - 508
+   * - south strip
+     - 2
+
+The placer had put about 2,800 logic cells in the centre channel, 10 um wide: 981 of the free queue, the rest from
+the ingest, the return chains and the scheduler. The plan keeps the channels free of cells.
+
+top-10: channels and half-row registers
+---------------------------------------
+
+Placement blockages over the channels made the global placer add their 9,610 um2 to the fixed area of every region,
+so each region read a negative free area and the placer diverged (GPL-0305). The rows in the channels are cut
+instead (``MACRO_ROWS_HALO_X`` = 5 um, more than half a channel).
+
+Top-10 also moved each half-row bus register to the middle of its four banks after global placement, to shorten the
+path of top-9's worst endpoint. That failed: the inverter behind each register stayed near the ingest, and the
+placed design read -1,993 ps at ``u_bank7/beat_index[7]``, with 10,528 long-wire buffers against 1,072 in top-9. The
+move was taken out again.
