@@ -71,6 +71,22 @@ dict for {net_name pin_names} $slow_loads {
   incr slew_buffers
 }
 
+# PORT BUFFERS
+# The scan inputs join the chains after the ports are buffered, so a chain whose first flop needs
+# no hold buffer is driven by its port directly (scan_in[3] of bank-10). Each such port gets one.
+set port_buffers 0
+foreach port [get_ports scan_in*] {
+  set net [get_nets [get_full_name $port]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match "BUF*" [get_property [get_cells -of_objects $loads] ref_name]]} continue
+  set port_box [[sta::sta_to_db_port $port] getBBox]
+  set location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [expr {[$port_box yMin] + 540}]]]
+  insert_buffer -net [get_full_name $net] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name eco_port_buffer_ -net_name eco_port_net_
+  puts "eco: [get_full_name $port] buffered at $location"
+  incr port_buffers
+}
+
 # HOLD
 # Flat timing at the top reads hold inside a bank up to 6 ps worse than the bank alone. The 2 ps above that cover the
 # new buffers' wires and the nets that the router moves.
@@ -89,7 +105,7 @@ foreach inst [$block getInsts] {
     lappend locked_insts $inst
   }
 }
-puts "eco: [llength $changed_insts] new or resized cells, [expr {[llength $changed_insts] - $slew_buffers}] of them for hold"
+puts "eco: [llength $changed_insts] new or resized cells, [expr {[llength $changed_insts] - $slew_buffers - $port_buffers}] of them for hold"
 
 detailed_placement
 foreach inst $locked_insts {
