@@ -46,7 +46,28 @@ after the first, so the ``rtl`` check paired 1,159 registers wrongly:
 With the hook the ``rtl`` check passed on a synthesized netlist (8,963 of 8,973 registers proved, the other ten by
 64 random runs, outputs 180 of 180), for 0.2% more cell area (8,178.0 against 8,160.4 um2). The bank's ECO then
 stopped on a NULL terminal, because the slow pins of the rebuilt bank are scan-enable pins that ``findITerm`` did not
-resolve. It now finds them through the timer.
+resolve. It now finds them through the timer. The ECO added one slew buffer (on a scan-enable leaf net) and 666 hold
+buffers, and the router ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank-10 (slow corner for setup, fast for hold, flow's own reports)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - clock tree
+     - +1.5
+     - +5.9
+   * - routed, before the ECO
+     - +11.7
+     - -2.5
+   * - after the ECO
+     - +20.0
+     - +5.5
+
+The routed bank has 42,816 standard cells, 51.9% of its core with the macros (``make bank-utilization``), 7.17%
+SLVT (``make vt-mix`` on the bank), and ``make scan-sim-bank`` passes on its ECO netlist (4 of 4 chains). The
+withdrawn-shape check finds nothing in its final netlist and database.
 
 top-9: the new outline
 ----------------------
@@ -84,3 +105,9 @@ Top-10 also moved each half-row bus register to the middle of its four banks aft
 path of top-9's worst endpoint. That failed: the inverter behind each register stayed near the ingest, and the
 placed design read -1,993 ps at ``u_bank7/beat_index[7]``, with 10,528 long-wire buffers against 1,072 in top-9. The
 move was taken out again.
+
+Top-10b cut the rows of every channel and left the half-row registers where the global placer put them. Placed on
+bank-10's early views, it was no better: 10% of the half-row registers and 436 cells of ``g_alloc[3]`` (mostly
+buffers from the placement repair) stood over ``u_bank0`` and at the west end, and the worst path ran from
+``u_bank3/place_base[1]`` through ``g_alloc[3]`` out to x = 114 um and back three times (-1,950 ps after repair,
+-2,468 ps before it). The cause was not found. Top-11 therefore keeps the rows and blocks only the centre channel.

@@ -49,11 +49,12 @@ proc add_region {name boxes patterns} {
 }
 
 # CENTRE CHANNEL
-# The channel between the two middle banks stays free of cells. Run top-9 placed about 2,800 cells
-# of the free queue and its neighbours there, and global routing then overflowed by 43,000 tracks
-# in and around it while the strips stayed nearly clear. Cutting the rows of every channel instead
-# (runs top-10 and top-10b) left the global placer with half-row registers and allocator buffers at the west end.
-# The global placer counts a blockage into the fixed area of every region, so only this one is set.
+# Global placement keeps the logic out of the channel between the two middle banks. Run top-9
+# placed about 2,800 cells of the free queue and its neighbours there, and global routing then
+# overflowed by 43,000 tracks in and around it while the strips stayed nearly clear. Cutting the
+# rows of every channel instead (runs top-10 and top-10b) left half-row registers and allocator
+# buffers at the west end. The blockage goes with the regions after global placement, because
+# detailed placement cannot move the repair buffers that land in it as far as the strips.
 set middle [expr {[llength $banks] / 2}]
 set bank_box [[lindex $banks $middle] getBBox]
 set west_box [[lindex $banks [expr {$middle - 1}]] getBBox]

@@ -1,9 +1,9 @@
 source $::env(SCAN_STITCH_TCL)
 
 # REGIONS
-# The regions serve global placement only. Detailed placement keeps every cell that is not a
-# member out of a region, and the repair buffers that follow are not members, so the regions
-# are removed once the cells are spread.
+# The regions and the channel blockage serve global placement only. Detailed placement keeps
+# every cell that is not a member out of a region, and the repair buffers that follow are not
+# members, so the regions are removed once the cells are spread.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -11,6 +11,13 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+set blockages 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getInstance] ne "NULL"} continue
+  odb::dbBlockage_destroy $blockage
+  incr blockages
+}
+puts "regions: $blockages placement blockage removed"
 
 # SCAN OUTPUT BUFFERS
 # A chain can end far from the west edge, and the buffer at its end then drives the whole way to
