@@ -195,6 +195,61 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - 72,040 standard cells after the tree
      - not recorded
+   * - bank-9
+     - acc_bank
+     - 4
+     - frozen outline, clock tree; stopped in detailed routing for the register-array fix
+     - +1.5 after the tree
+     - 0
+     - +5.9 after the tree
+     - 0
+     - not run
+     - not read
+     - not read
+   * - bank-10
+     - acc_bank
+     - 4
+     - frozen outline, register arrays mapped word by word, GDS, ECO with scan-input buffers, SIGNOFF PASS
+     - +15.0 (sign-off extraction)
+     - 0
+     - +6.3
+     - 0
+     - 0 router violations; drc passed
+     - 42,819 standard cells after the ECO
+     - 9,868 with SRAMs, 51.9% of the core
+   * - top-9
+     - acc_top
+     - 4
+     - placement on bank-9's early views, new outline; global routing as a check
+     - -132.8
+     - -33.0
+     - not read
+     - 58,120 tracks after 10 passes, 43,187 of them at the centre channel
+     - not run
+     - not read
+     - not read
+   * - top-10
+     - acc_top
+     - 4
+     - placement with the rows of every channel cut and the half-row registers moved; stopped
+     - -1,993
+     - not read
+     - not read
+     - not run
+     - not run
+     - 10,528 long-wire buffers
+     - not read
+   * - top-10b
+     - acc_top
+     - 4
+     - placement with the rows of every channel cut; stopped
+     - -1,950
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records:
 
@@ -206,3 +261,4 @@ Records:
 - ``bank_route.rst``: bank-7, the bank routed to GDS.
 - ``bank_eco.rst``: bank-8, the bank rebuilt, its ECO and its first whole sign-off run.
 - ``top_back_end.rst``: top-8, the top on the bank's final views, its clock tree and the routing that did not converge.
+- ``top_outline.rst``: bank-9 and bank-10 at the frozen outline, top-9 to top-11 around them.

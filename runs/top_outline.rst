@@ -65,8 +65,39 @@ buffers, and the router ended with no violation.
      - +20.0
      - +5.5
 
-The routed bank has 42,816 standard cells, 51.9% of its core with the macros (``make bank-utilization``), 7.17%
-SLVT (``make vt-mix`` on the bank), and ``make scan-sim-bank`` passes on its ECO netlist (4 of 4 chains). The
+``signoff run signoff/acc_bank.toml --record`` on that database passed 25 checks. ``rtl`` failed only because its
+pending row had nothing left to cover, and ``electrical`` failed on one port:
+
+::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+
+The scan inputs join the chains after the ports are buffered, and hold repair had put a buffer behind the other
+three. The ECO now buffers every scan input that drives its chain directly (``scan_in[2]`` and ``scan_in[3]`` in the
+run again), and the pending row is gone. The run on the new ECO database (at 6af5ab2) gave:
+
+::
+
+    SIGNOFF PASS acc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank-10, sign-off run
+     - Result
+   * - setup and hold, both modes, slow and fast
+     - +15.0 ps, +6.3 ps
+   * - static IR drop
+     - 0.46% (VSS), 0.38% (VDD), within 1.0%
+   * - power
+     - 30.1 mW
+   * - coverage, lines and branches
+     - 99.5%, 98.5%
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+
+The routed bank has 42,819 standard cells, 51.9% of its core with the macros (``make bank-utilization``), 7.17%
+SLVT (``scripts/check_vt_mix.tcl``), and ``make scan-sim-bank`` passes on its ECO netlist (4 of 4 chains). The
 withdrawn-shape check finds nothing in its final netlist and database.
 
 top-9: the new outline
@@ -111,3 +142,44 @@ bank-10's early views, it was no better: 10% of the half-row registers and 436 c
 buffers from the placement repair) stood over ``u_bank0`` and at the west end, and the worst path ran from
 ``u_bank3/place_base[1]`` through ``g_alloc[3]`` out to x = 114 um and back three times (-1,950 ps after repair,
 -2,468 ps before it). The cause was not found. Top-11 therefore keeps the rows and blocks only the centre channel.
+
+top-11: the routed top
+----------------------
+
+Top-11 was built by ``make top-views`` on the views of bank-10's ECO database, with the centre channel blocked for
+global placement only (the first attempt stopped in detailed placement, DPL-0036, on repair buffers that landed in
+the blocked channel). Its placement and clock tree ran on the views of the first bank-10 ECO; the bank's ECO was run
+again with its scan-input buffers while the top's tree was built, and the routing read the new views, which differ
+only in the input pins of ``scan_in[2]`` and ``scan_in[3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-11, slow corner (flow's reports)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - placement (ideal clocks)
+     - -690.0
+     - -677.9
+     - not read
+   * - after the clock tree and its repair
+     - -926.3
+     - -1,067.3
+     - +15.4
+
+The worst placed path runs from ``u_bank7/wr_demand`` through the scheduler to the free queue's ``entry_counts``.
+With the centre channel closed, the free queue spread over 320 um of the south strip (x = 253 to 567 um for 80% of
+its cells), the scheduler over 180 um, and half of the half-row registers went into the south strip and the other
+channels. Placement timing is therefore worse than in top-9 (-132.8 ps), and the top's timing stays open.
+
+The clock tree is better balanced than in top-8:
+
+::
+
+    top_clock: registers      slow   5274 pins  insertion min  752.6  max  983.5  mean  832.4  skew 230.9 ps
+    top_clock: bank flops min slow      8 pins  insertion min  694.6  max  905.9  mean  787.4  skew 211.3 ps
+    top_clock: all            slow  skew over the top's registers and the banks' flops 288.9 ps
+
+Global routing in the flow (30 passes allowed) still had 26,078 tracks over after its fifth pass, all in the bank
+row: in the channels, where the placer had put logic, and around them. It was stopped in its ninth pass.
