@@ -483,11 +483,11 @@ The bank's pins are on M6, centred on the top's M7 tracks so that the top's vert
    * - north
      - beats, CTRL bits, reservation, re-placement, releases, ``buf_ready``, ``clk``, ``rst_n``
      - 332
-     - 0.34 um over 112 um
+     - 0.41 um over 136.8 um
    * - south
      - grants, ``wr_demand``, returns, error events, scan
      - 162
-     - 0.49 um over the 79 um of the column
+     - 0.63 um over the 102 um of the column
 
 Timing budgets
 --------------

@@ -7,40 +7,42 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 `fakeram7_256x32` header macro, on ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C). The residual store is rebanked from
 the withdrawn 256x128 shape onto four 256x64 macros a bank.
 
-![acc_top after its clock tree: eight banks in one row, 1060 x 196 um](runs/acc_top_cts.png)
+![acc_top after its clock tree: eight banks in one row, 1,217 x 227 um](runs/acc_top_cts.png)
 
-The design is not signed off. The bank is routed, through its ECO, and its whole sign-off run passes every check but
-one (`rtl`, open). The top has a clock tree that misses setup and hold by a wide margin, and its global routing did not
-converge at the north centre, so the top has no routed database, GDS or views and no whole sign-off run yet
-(runs/top_back_end.rst). The RTL is frozen at commit 9f1cb1e (see the plan, section RTL freeze); the outline derived
-at the freeze is not built yet.
+The design is not signed off. The bank is built at the outline frozen with the RTL, routed through its ECO, and its
+whole sign-off run fails only on a scan input without a port buffer, which the ECO now adds (bank-10,
+runs/top_outline.rst). The top is rebuilt at the frozen outline (1,216.9 x 226.5 um, 5.37:1, taller strips than the
+first freeze, see the plan, section RTL freeze); its timing is far from closed, and its routing is the run in
+progress at the time of this commit (runs/top_outline.rst). The RTL is frozen at commit 9f1cb1e.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Read latency, every port | 12 cycles at most | 10 on rd0 to rd3 | bench `test=workload`, bank sign-off run at 6bc9a7d |
+| Read latency, every port | 12 cycles at most | 10 on rd0 to rd3 | bench `test=workload`, bank sign-off run at 6af5ab2 |
 | Read rate, conflict-free offsets | 4.0 a cycle | 4.000 | same |
 | Write rate, conflict-free offsets | 2.0 vectors a cycle | 2.000 (also 2.000 into one bank, `test=raw`) | same |
 | Read rate, random offsets | 2.5 a cycle | 3.252 | same |
 | Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.5% of branches | same |
-| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI at 6bc9a7d |
-| Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | same |
-| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | CI at 6bc9a7d |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the bank's synthesized, placed and final netlists and databases, or in the top's synthesized netlist and clock tree database | `make check-withdrawn`, `scripts/check_withdrawn.py` on bank-8 and top-8 |
-| Bank setup and hold, routed, both modes, slow and fast | no negative slack | setup +10.2 ps, hold +6.5 ps | bank-8, sign-off run |
-| Bank slew, capacitance, fanout | Liberty and SDC limits | met | bank-8, sign-off run |
-| Bank static IR drop | 1.0% | 0.45% (VSS), 0.40% (VDD) | bank-8, sign-off run |
-| Bank DRC, LVS | no class of error beyond a stock block's | passed (no LVS deck for ASAP7: metal traced to pins) | bank-8, sign-off run |
-| Bank utilization | 52% | 49.7% placed, 55.4% routed | bank-8, `make bank-utilization` |
-| Vt mix | SLVT at most 35% of cells | 8.4% in the routed bank | bank-8, `make vt-mix` |
-| Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-8, `make scan-sim-bank` |
-| Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-8, `make scan-sim-top` with that netlist |
-| Top timing at placement, slow corner | WNS no worse than -47 ps | -110.7 ps, TNS -30.8 ns (open) | top-8 (runs/top_back_end.rst) |
-| Top setup and hold after the clock tree | no negative slack | setup -231 ps, hold -122 ps (open) | top-8 |
-| Top clock skew over core registers and bank flops | balanced | 529 ps at the slow corner with the platform's clock RC, 264 ps with the M5 RC the tree was built for (open) | top-8, clock report |
-| Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 43,139 a routed bank, 72,040 at the top after the tree, about 417,000 in all | bank-8, top-8 |
-| Vt mix, top | SLVT at most 35% of cells | 19.8% after the clock tree | top-8, `scripts/check_vt_mix.tcl` |
+| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI at c84549c |
+| Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
+| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | CI at c84549c |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank-10, `signoff run signoff/acc_bank.toml --record` at 6af5ab2 |
+| Bank setup and hold, routed, both modes, slow and fast | no negative slack | setup +15.0 ps, hold +6.3 ps | bank-10, sign-off run |
+| Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
+| Bank DRC, LVS | no class of error beyond a stock block's | passed (no LVS deck for ASAP7: metal traced to pins) | bank-10, sign-off run |
+| Bank utilization | 52% | 51.9% routed, at the frozen outline 140.8 x 137.2 um | bank-10, `make bank-utilization` |
+| Vt mix, bank | SLVT at most 35% of cells | 7.17% in the routed bank | bank-10, `scripts/check_vt_mix.tcl` |
+| Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-10, `make scan-sim-bank` |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the bank's final netlist and database, the top's synthesized netlist and clock tree database | bank-10, top-11, `scripts/check_withdrawn.py` |
+| Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
+| Top timing at placement, slow corner | WNS no worse than -47 ps | -690.0 ps, TNS -677.9 ns (open); -132.8 ps in top-9, which did not route | top-11, top-9 (runs/top_outline.rst) |
+| Top setup and hold after the clock tree | no negative slack | setup -926.3 ps, hold +15.4 ps (open) | top-11 |
+| Top clock skew over core registers and bank flops | balanced | 288.9 ps at the slow corner (open) | top-11, clock report |
+| Top routing | no overflow, no router violation | global routing did not converge (26,078 tracks over after 5 passes); a routing that keeps the overflow is in progress | top-11 |
+| Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
+| Vt mix, top | SLVT at most 35% of cells | 21.3% after the clock tree | top-11, `scripts/check_vt_mix.tcl` |
+| Scan shift, top | every chain shifts | 37 of 37 chains on the top-8 clock tree netlist; not run on top-11 | top-8 |
 | Static IR drop, DRC, LVS, top | 1.5%; no class of error beyond a stock block's | not run: no routed top | |
 | Flat timing across the hierarchy | no negative slack | not run: no routed top | |
 
@@ -49,18 +51,18 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 
 ## Status
 
-- acc_bank: `signoff run signoff/acc_bank.toml --record` on the ECO database gives SIGNOFF OPEN, 26 checks passed and
-  `rtl` open (1,159 registers of `u_pack` whose next state the prover does not match to the RTL; the gate-level runs of
-  both netlists pass). Its figures are in `runs/signoff.csv`.
-- acc_top: run top-8 placed and built a clock tree on the bank's final views. Global routing did not converge (about
-  30,800 tracks over at the north centre), and a routing that kept the overflow stopped in detailed routing with over
-  140,000 violations. `signoff run --early` on the clock tree database passes lock, placement, constrained, exceptions
-  and sdc. The causes and the next run are in `runs/top_back_end.rst`.
+- acc_bank: `signoff run signoff/acc_bank.toml --record` on the bank-10 ECO database gives SIGNOFF PASS (27 checks),
+  at the frozen outline. Its figures are in `runs/signoff.csv`.
+- acc_top: run top-11 placed and built a clock tree at the frozen outline on the bank-10 views. Placement timing is
+  far off (-690 ps, from the banks' `wr_demand` through the scheduler to the free queue, which spread over the south
+  strip once the centre channel was closed to it). The flow's global routing did not converge, and a routing that
+  keeps the overflow (`runs/top11_dirty_route.sh`) was running when this was written. The top therefore has no
+  routed database, GDS, views or whole sign-off run yet. Causes and figures are in `runs/top_outline.rst`.
 - Own checks: the scan shift simulation, the Vt mix, the bank utilization and the withdrawn-shape check ran on the
-  bank's final views, and the Vt mix and scan shift on the top's clock tree database. Flat timing has not run, for
-  want of a routed top.
-- CI (`.ci/run` on fresh clones of 6bc9a7d and 076a89a): 8 of 8 steps passed each time, mutants and coverage of the
-  top's draw included.
+  bank-10 final views; the Vt mix and the withdrawn-shape check on the top-11 clock tree database. Flat timing has not
+  run, for want of a routed top.
+- CI (`.ci/run` on a fresh clone of c84549c, empty HOME): 8 of 8 steps passed. The later commits change the bank's
+  ECO, the top's placement hooks and records, none of which CI runs.
 
 ## Using it
 
