@@ -42,7 +42,7 @@ progress at the time of this commit (runs/top_outline.rst). The RTL is frozen at
 | Top routing | no overflow, no router violation | global routing did not converge (26,078 tracks over after 5 passes); a routing that keeps the overflow is in progress | top-11 |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 21.3% after the clock tree | top-11, `scripts/check_vt_mix.tcl` |
-| Scan shift, top | every chain shifts | 37 of 37 chains on the top-8 clock tree netlist; not run on top-11 | top-8 |
+| Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-11 and bank-10, `make scan-sim-top` with the netlist written from the tree database |
 | Static IR drop, DRC, LVS, top | 1.5%; no class of error beyond a stock block's | not run: no routed top | |
 | Flat timing across the hierarchy | no negative slack | not run: no routed top | |
 
@@ -59,7 +59,8 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   keeps the overflow (`runs/top11_dirty_route.sh`) was running when this was written. The top therefore has no
   routed database, GDS, views or whole sign-off run yet. Causes and figures are in `runs/top_outline.rst`.
 - Own checks: the scan shift simulation, the Vt mix, the bank utilization and the withdrawn-shape check ran on the
-  bank-10 final views; the Vt mix and the withdrawn-shape check on the top-11 clock tree database. Flat timing has not
+  bank-10 final views; the scan shift simulation, the Vt mix and the withdrawn-shape check on the top-11 clock tree
+  database. Flat timing has not
   run, for want of a routed top.
 - CI (`.ci/run` on a fresh clone of c84549c, empty HOME): 8 of 8 steps passed. The later commits change the bank's
   ECO, the top's placement hooks and records, none of which CI runs.
