@@ -183,3 +183,18 @@ The clock tree is better balanced than in top-8:
 
 Global routing in the flow (30 passes allowed) still had 26,078 tracks over after its fifth pass, all in the bank
 row: in the channels, where the placer had put logic, and around them. It was stopped in its ninth pass.
+
+A routing that keeps the overflow (``runs/top11_dirty_route.sh``, 10 threads, not part of the flow) was started from
+the tree database to give a routed database however dirty. Its global routing stopped after two passes with the
+overflow kept:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3347547       1273002           38.03%             4 /  1 / 80176
+    M3             4211241        911210           21.64%             1 /  6 / 59686
+    M4             3242498        947624           29.23%             5 /  1 / 19326
+    M5             3104663        317380           10.22%             1 /  8 / 30907
+    Total         17902078       3972210           22.19%            13 / 21 / 193579
+
+Its first detailed pass ended with 523,622 violations after 43.5 minutes.
