@@ -250,6 +250,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - not read
      - not read
+   * - top-11
+     - acc_top
+     - 4
+     - frozen outline on bank-10's views; clock tree; flow's global routing did not converge; routing that keeps the
+       overflow in detailed routing
+     - -690.0 placed, -926.3 after the tree
+     - -677.9 placed, -1,067.3 after the tree
+     - +15.4 after the tree
+     - 26,078 tracks after 5 passes; 193,579 kept after 2 passes
+     - 523,622 router violations after the first detailed pass
+     - 75,476 standard cells after the tree
+     - not read
 
 Records:
 
