@@ -197,4 +197,5 @@ overflow kept:
     M5             3104663        317380           10.22%             1 /  8 / 30907
     Total         17902078       3972210           22.19%            13 / 21 / 193579
 
-Its first detailed pass ended with 523,622 violations after 43.5 minutes.
+Its first detailed pass ended with 523,622 violations after 43.5 minutes, the second with 107,067 after 40.2 minutes,
+and a third was running at the landing.
