@@ -199,3 +199,58 @@ overflow kept:
 
 Its first detailed pass ended with 523,622 violations after 43.5 minutes, the second with 107,067 after 40.2 minutes,
 and a third was running at the landing.
+The third pass ended with 57,326 violations (6,429 s for the three passes), and the final stage and the GDS merge
+followed, so the top has a routed database and a GDS, both dirty.
+
+Sign-off and flat timing on the dirty top
+-----------------------------------------
+
+``signoff run signoff/acc_top.toml --record -j 8`` was started on that database at 1ba3e17. At the time of this
+record these checks had reported (the run was still going, with drc, ir, lvs and mutants among those left):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, equiv, bench, placement, coverage, grid, rtl, power, macros, parasitics, corners
+     - pass
+   * - structure
+     - fail: 27 unread inputs without an ``[[allow]]`` entry (``apb_pwdata[10]`` and up)
+   * - crossings
+     - fail: 259 crossings without a ``[[crossing]]`` entry, the reset inputs among them
+   * - gatesim
+     - fail, 0 of 24: the simulation-only checks at the end of ``acc_bank`` fire in the runs that start every flop
+       at one (``acc_bank.sv:572``, a row written and read in one cycle), because they wait only for ``rst_n``
+       high and not for a first reset as the other modules' checks do
+   * - electrical
+     - fail: 2,313 pins over the slew limit at the slow corner (worst 1.143 ns against 0.32 ns), 3 over the
+       capacitance limit
+   * - slack
+     - fail: setup -968.8 ps (``u_bank7/wr_demand`` to the free queue, 3,970 of 13,054 endpoints), hold -159.2 ps
+       (100 endpoints, ingest to the half-row registers), one scan output -132.9 ps
+
+Flat timing (``make flat-timing``, both modes, slow and fast, with each bank copy's SPEF) ran all four sessions
+and failed each: the top's SPEF leaves 7,108 drivers unannotated, and the slack is negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, top-11 with bank-10
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, slow
+     - -1,036.8
+     - -813.6
+   * - func, fast
+     - -546.3
+     - -573.4
+   * - shift, slow
+     - -183.0
+     - -813.6
+   * - shift, fast
+     - +134.6
+     - -573.4
+
+The hold figures are far worse in flat timing than in the sign-off run (-159 ps); the unannotated drivers were not
+traced and may account for part of it.
