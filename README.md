@@ -12,8 +12,8 @@ the withdrawn 256x128 shape onto four 256x64 macros a bank.
 The design is not signed off. The bank is built at the outline frozen with the RTL, routed through its ECO, and its
 whole sign-off run fails only on a scan input without a port buffer, which the ECO now adds (bank-10,
 runs/top_outline.rst). The top is rebuilt at the frozen outline (1,216.9 x 226.5 um, 5.37:1, taller strips than the
-first freeze, see the plan, section RTL freeze); its timing is far from closed, and its routing is the run in
-progress at the time of this commit (runs/top_outline.rst). The RTL is frozen at commit 9f1cb1e.
+first freeze, see the plan, section RTL freeze); its timing is far from closed, and it is routed only with its
+global overflow kept, to a dirty database and GDS (runs/top_outline.rst). The RTL is frozen at commit 9f1cb1e.
 
 ## Targets and results
 
@@ -39,12 +39,12 @@ progress at the time of this commit (runs/top_outline.rst). The RTL is frozen at
 | Top timing at placement, slow corner | WNS no worse than -47 ps | -690.0 ps, TNS -677.9 ns (open); -132.8 ps in top-9, which did not route | top-11, top-9 (runs/top_outline.rst) |
 | Top setup and hold after the clock tree | no negative slack | setup -926.3 ps, hold +15.4 ps (open) | top-11 |
 | Top clock skew over core registers and bank flops | balanced | 288.9 ps at the slow corner (open) | top-11, clock report |
-| Top routing | no overflow, no router violation | global routing did not converge (26,078 tracks over after 5 passes); a routing that keeps the overflow is in progress | top-11 |
+| Top routing | no overflow, no router violation | the flow's global routing did not converge (26,078 tracks over after 5 passes); routed keeping the overflow, 57,326 router violations after three passes, GDS written | top-11, `runs/top11_dirty_route.sh` |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 21.3% after the clock tree | top-11, `scripts/check_vt_mix.tcl` |
 | Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-11 and bank-10, `make scan-sim-top` with the netlist written from the tree database |
-| Static IR drop, DRC, LVS, top | 1.5%; no class of error beyond a stock block's | not run: no routed top | |
-| Flat timing across the hierarchy | no negative slack | not run: no routed top | |
+| Top sign-off | SIGNOFF PASS | fails structure, crossings, gatesim, electrical and slack on the dirty database; run not finished at this commit | top-11, `signoff run signoff/acc_top.toml --record` at 1ba3e17 |
+| Flat timing across the hierarchy | no negative slack | fails: setup -1,036.8 ps, hold -813.6 ps (func, slow), 7,108 drivers unannotated | top-11 with bank-10, `make flat-timing` |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
@@ -55,15 +55,15 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   at the frozen outline. Its figures are in `runs/signoff.csv`.
 - acc_top: run top-11 placed and built a clock tree at the frozen outline on the bank-10 views. Placement timing is
   far off (-690 ps, from the banks' `wr_demand` through the scheduler to the free queue, which spread over the south
-  strip once the centre channel was closed to it). The flow's global routing did not converge, and a routing that
-  keeps the overflow (`runs/top11_dirty_route.sh`) was running when this was written. The top therefore has no
-  routed database, GDS, views or whole sign-off run yet. Causes and figures are in `runs/top_outline.rst`.
+  strip once the centre channel was closed to it). The flow's global routing did not converge, so the top was routed
+  keeping the overflow (`runs/top11_dirty_route.sh`, not the flow) to a database with 57,326 router violations and a
+  GDS. Its whole sign-off run fails, and flat timing ran and fails. Causes and figures are in
+  `runs/top_outline.rst`.
 - Own checks: the scan shift simulation, the Vt mix, the bank utilization and the withdrawn-shape check ran on the
   bank-10 final views; the scan shift simulation, the Vt mix and the withdrawn-shape check on the top-11 clock tree
-  database. Flat timing has not
-  run, for want of a routed top.
+  database. Flat timing ran on the dirty top and fails.
 - CI (`.ci/run` on a fresh clone of c84549c, empty HOME): 8 of 8 steps passed. The later commits change the bank's
-  ECO, the top's placement hooks and records, none of which CI runs.
+  ECO, the top's placement hooks, a diagnostic routing script and records, none of which CI runs.
 
 ## Using it
 
