@@ -229,6 +229,15 @@ record these checks had reported (the run was still going, with drc, ir, lvs and
    * - slack
      - fail: setup -968.8 ps (``u_bank7/wr_demand`` to the free queue, 3,970 of 13,054 endpoints), hold -159.2 ps
        (100 endpoints, ingest to the half-row registers), one scan output -132.9 ps
+   * - clocks
+     - fail: port skew 138.1 ps against 47.2 ps at the slow corner (450 of 1,260 port registers), clock slew 847 ps at
+       ``half_data[248]`` (9 pins over 60 ps)
+   * - ir
+     - fail: 2.03% on VSS and VDD against 1.5%, fed from the 28 M9 pin shapes of each net
+   * - lvs
+     - fail: 353 shorts in the dirty routing, VDD to VSS among them
+   * - constrained, exceptions, sdc
+     - pass
 
 Flat timing (``make flat-timing``, both modes, slow and fast, with each bank copy's SPEF) ran all four sessions
 and failed each: the top's SPEF leaves 7,108 drivers unannotated, and the slack is negative.
