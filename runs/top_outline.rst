@@ -206,7 +206,7 @@ Sign-off and flat timing on the dirty top
 -----------------------------------------
 
 ``signoff run signoff/acc_top.toml --record -j 8`` was started on that database at 1ba3e17. At the time of this
-record these checks had reported (the run was still going, with drc, ir, lvs and mutants among those left):
+record these checks had reported (the run was still going with drc, after 3,055 s):
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +236,10 @@ record these checks had reported (the run was still going, with drc, ir, lvs and
      - fail: 2.03% on VSS and VDD against 1.5%, fed from the 28 M9 pin shapes of each net
    * - lvs
      - fail: 353 shorts in the dirty routing, VDD to VSS among them
+   * - routing
+     - fail, 4 of 40 items: the router's violations by rule, for example 410 end-of-line keep-outs on M3
+   * - mutants
+     - pass (survivors 13 and 18 of the all-modules draw, answered in the verification notes)
    * - constrained, exceptions, sdc
      - pass
 
