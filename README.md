@@ -43,7 +43,7 @@ global overflow kept, to a dirty database and GDS (runs/top_outline.rst). The RT
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 21.3% after the clock tree | top-11, `scripts/check_vt_mix.tcl` |
 | Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-11 and bank-10, `make scan-sim-top` with the netlist written from the tree database |
-| Top sign-off | SIGNOFF PASS | fails structure, crossings, gatesim, electrical and slack on the dirty database; run not finished at this commit | top-11, `signoff run signoff/acc_top.toml --record` at 1ba3e17 |
+| Top sign-off | SIGNOFF PASS | fails structure, crossings, gatesim, electrical, slack, clocks, ir, lvs and routing on the dirty database; drc not finished at this commit | top-11, `signoff run signoff/acc_top.toml --record` at 1ba3e17 |
 | Flat timing across the hierarchy | no negative slack | fails: setup -1,036.8 ps, hold -813.6 ps (func, slow), 7,108 drivers unannotated | top-11 with bank-10, `make flat-timing` |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
