@@ -51,7 +51,7 @@ top-floorplan: top-synth top-bank-views
 	  post_floorplan.tcl pdn.tcl parasitics.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth_netlist,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
-	$(call top_stage,place,CLOCK TREE,$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/post_place.tcl \
+	$(call top_stage,place,CLOCK TREE,$(addprefix $(TOP_FLOW)/,post_global_place.tcl pre_detail_place.tcl post_place.tcl channel_clear.tcl) \
 	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) do-place)
 
 top-cts: top-place

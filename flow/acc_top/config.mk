@@ -66,6 +66,8 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export TOP_CHANNEL_CLEAR_TCL = $(TOP_DIR)/channel_clear.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
 # CLOCK TREE

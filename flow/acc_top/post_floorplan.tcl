@@ -60,8 +60,9 @@ proc add_region {name boxes patterns} {
 # rows of every channel instead (runs top-10 and top-10b) left half-row registers and allocator
 # buffers at the west end. Blockages in all seven channels (run top-19a) took the placer's free
 # area in every region below zero (GPL-0302, then GPL-0304), since it subtracts every blockage of
-# the die from each region. The blockage goes with the regions after global placement, because
-# detailed placement cannot move the repair buffers that land in it as far as the strips.
+# the die from each region, so the other channels are cleared after placement instead. The
+# blockage goes with the regions after global placement, because detailed placement cannot move
+# the repair buffers that land in it as far as the strips.
 set middle [expr {[llength $banks] / 2}]
 set bank_box [[lindex $banks $middle] getBBox]
 set west_box [[lindex $banks [expr {$middle - 1}]] getBBox]
@@ -156,59 +157,3 @@ set south_half [expr {round(50.0 * $dbu)}]
 set south_floor [expr {[$core yMin] + round(20.0 * $dbu)}]
 add_region south_region [list [list [expr {$center_x - $south_half}] $south_floor \
                                     [expr {$center_x + $south_half}] $bank_bottom]] {^u_sched/ ^u_free_queue/}
-
-# REGISTER GLUE
-# The top's own registers are scan flops with only QN, so each drives its net through an inverter,
-# and the hold multiplexer ahead of it is two or three cells of the top module. Left outside the
-# region of their flop, these cells were pushed into the channels beside the half bus registers
-# (run top-17: 1,025 cells of the top module and 1,036 repair buffers in the four channels beside
-# the gaps), and global routing overflowed where their nets left the channels over the banks' edges.
-proc glue_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    return ""
-  }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      return [$driver getInst]
-    }
-  }
-  return ""
-}
-proc is_glue {inst} {
-  return [expr {[$inst getGroup] eq "NULL" && ![string match "*/*" [$inst getName]] &&
-                ![[$inst getMaster] isBlock] && ![string match "SDF*" [[$inst getMaster] getName]]}]
-}
-set glue 0
-foreach group [$block getGroups] {
-  foreach member [$group getInsts] {
-    if {[string match "*/*" [$member getName]] || ![string match "SDF*" [[$member getMaster] getName]]} continue
-    set front [list $member]
-    for {set level 0} {$level < 3} {incr level} {
-      set next {}
-      foreach inst $front {
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
-          set driver [glue_driver $iterm]
-          if {$driver ne "" && [is_glue $driver]} {
-            $group addInst $driver
-            lappend next $driver
-            incr glue
-          }
-        }
-      }
-      set front $next
-    }
-    foreach iterm [$member getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach sink [[$iterm getNet] getITerms] {
-        set inst [$sink getInst]
-        if {[$sink isInputSignal] && [string match "INV*" [[$inst getMaster] getName]] && [is_glue $inst]} {
-          $group addInst $inst
-          incr glue
-        }
-      }
-    }
-  }
-}
-puts "regions: $glue glue cells joined the regions of their registers"

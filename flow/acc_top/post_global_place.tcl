@@ -18,6 +18,8 @@ foreach blockage [$block getBlockages] {
   incr blockages
 }
 puts "regions: $blockages placement blockage removed"
+source $::env(TOP_CHANNEL_CLEAR_TCL)
+clear_channels
 
 # SCAN OUTPUT BUFFERS
 # A chain can end far from the west edge, and the buffer at its end then drives the whole way to

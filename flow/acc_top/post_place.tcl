@@ -10,7 +10,12 @@ repair_timing_helper -setup
 # Setup repair left 72 slew violations in run top-12, one on its worst path (418 ps at
 # u_ingest/place21835/A, of 320), so the slews are repaired again.
 repair_design_helper
+# The repair buffers on wires over the banks are legalized into the nearest rows, which are the
+# channels' (run top-17), so the channels are cleared again before the last legalization, and
+# opened for the clock tree after it.
+clear_channels
 detailed_placement
+open_channels
 estimate_parasitics -placement
 
 # REPORTS
