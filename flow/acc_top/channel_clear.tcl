@@ -1,12 +1,13 @@
 # CHANNEL CLEARING
-# Cells that land in a channel between two banks, other than the centre one, move straight out to
-# the nearer strip at the same x, and the next legalization puts them on its rows. In run top-17
-# the half bus registers' inverters and hold multiplexers, and the repair buffers on their nets,
-# filled the channels beside the registers' gaps (1,025 cells of the top module and 1,036 buffers in
-# four channels), and global routing overflowed where their wires left the channels over the banks'
-# edges. The centre channel carries the north-south wires of the row and keeps its buffers.
-# Legalization alone put a third of the moved cells back on the channels' rows, the nearest free
-# ones, so the channels are blocked until placement ends.
+# Cells that land in the bank row, in a channel other than the centre one or over a bank, move
+# straight out to the nearer strip at the same x, and the next legalization puts them on its rows.
+# In run top-17 the half bus registers' inverters and hold multiplexers, and the repair buffers on
+# their nets, filled the channels beside the registers' gaps (1,025 cells of the top module and
+# 1,036 buffers in four channels), and global routing overflowed where their wires left the
+# channels over the banks' edges. The centre channel carries the north-south wires of the row and
+# keeps its buffers. Legalization alone put a third of the moved cells back on the channels' rows,
+# the nearest free ones, so the channels are blocked until placement ends; the slew repair's
+# buffers over the banks then had no row within reach (DPL-0036, run top-20a) and move out too.
 proc channel_boxes {} {
   set block [ord::get_db_block]
   set banks {}
@@ -67,6 +68,17 @@ proc clear_channels {} {
   set channels [channel_boxes]
   lassign [lindex $channels 0] - row_bottom - row_top
   set row_middle [expr {($row_bottom + $row_top) / 2}]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "acc_bank"} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  set row_west [tcl::mathfunc::min {*}[lmap box $banks { $box xMin }]]
+  set row_east [tcl::mathfunc::max {*}[lmap box $banks { $box xMax }]]
+  set centre [lsort -integer [lmap box $banks { $box xMax }]]
+  set centre_west [lindex $centre [expr {[llength $banks] / 2 - 1}]]
+  set centre_east [lindex [lsort -integer [lmap box $banks { $box xMin }]] [expr {[llength $banks] / 2}]]
 
   set moved 0
   foreach inst [$block getInsts] {
@@ -75,19 +87,14 @@ proc clear_channels {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$y <= $row_bottom || $y >= $row_top} continue
-    foreach channel $channels {
-      lassign $channel x0 - x1
-      if {$x > $x0 && $x < $x1} {
-        if {$y > $row_middle} {
-          set target [expr {$row_top + $halo}]
-        } else {
-          set target [expr {$row_bottom - $halo - [[$inst getMaster] getHeight]}]
-        }
-        $inst setLocation [$box xMin] $target
-        incr moved
-        break
-      }
+    if {$x <= $row_west || $x >= $row_east || ($x > $centre_west && $x < $centre_east)} continue
+    if {$y > $row_middle} {
+      set target [expr {$row_top + $halo}]
+    } else {
+      set target [expr {$row_bottom - $halo - [[$inst getMaster] getHeight]}]
     }
+    $inst setLocation [$box xMin] $target
+    incr moved
   }
   puts "channels: $moved cells moved to the strips"
 
