@@ -279,3 +279,37 @@ paths to the registers in the outer gaps (``half_data[272]``, 425 um from the in
 placement had 14,501, 2,705 and 2,612 tracks over after 5, 10 and 15 passes (top-17's placement: 16,455, 7,422 and
 8,281), nearly all in half 1's inner gap (x 885 to 954 um, 2,283 tracks), and was stopped there. The repository keeps
 top-17's arrangement, which meets the placement target.
+
+Top-17's overflow, read again
+-----------------------------
+
+The overflow that top-17's global routing kept after 30 passes lies in the bank row, not in the strips: at the
+mouths of the channels between banks and along the banks' edges (x 300 to 330 and 905 to 935 um, y 150 to 190 um),
+911 of its entries in routing cells with no capacity left over a bank, from a few nets such as ``_0608_`` and one in
+``g_alloc[3].u_alloc`` that detour over the banks. Counted in the placed database, channels 1, 2, 4 and 5 held 1,025
+cells of the top module (the half bus registers' QN inverters, INVx4, and their NOR2 and AO21 hold multiplexers) and
+1,036 repair buffers, whose wires leave the channels over the banks' edges. Channel 0 held 1,200 cells of the register
+block and overflowed nowhere; the centre channel carries the row's north-south wires.
+
+Top-19a and top-19 (trials, not kept)
+-------------------------------------
+
+Top-19a put a placement blockage in every channel. The global placer subtracts every blockage from each region's
+area, so every region reported a negative density (GPL-0302) and placement diverged (GPL-0304).
+
+Top-19 put the 1,774 inverters and hold multiplexers of the bus registers into their flops' regions. Global
+placement diverged late (HPWL 1.46e6 um rising to 1.96e6 um), the slew repair inserted 5,358 buffers (top-17:
+1,620), and timing repair began at -1,342 ps over 2,194 endpoints (top-17: -501 ps). It was stopped there.
+
+Top-20a and top-20
+------------------
+
+Top-20 leaves the regions as in top-17 and clears the channels instead (``flow/acc_top/channel_clear.tcl``): after
+global placement, and again before the last legalization, every placed cell whose centre lies in a channel other
+than the centre one moves straight to the nearer strip at the same x, and the channels are blocked for the detailed
+placer until placement ends. On top-17's placed database this moved 3,280 cells; legalization and
+``improve_placement`` then left them legal, at most 10.5 um from where they were put, for 1% more wire length.
+Without the blockages, legalization put 1,137 of them back in the channels.
+
+Top-20a, the first version, stopped in legalization with DPL-0036 on 18 ``wire`` buffers that the slew repair had
+put over the banks, which have no row within reach. Top-20 moves cells over the banks to the strips as well.
