@@ -1,4 +1,5 @@
-TOP_WORK = $(PROJECT_DIR)/build/acc_top
+# Point TOP_WORK elsewhere to keep a second run of the top beside the main one.
+TOP_WORK ?= $(PROJECT_DIR)/build/acc_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/acc_top/base
 TOP_FLOW = $(PROJECT_DIR)/flow/acc_top
 TOP_RTL = $(addprefix $(PROJECT_DIR)/, \
