@@ -1,13 +1,17 @@
 # CHANNEL CLEARING
-# Cells that land in the bank row, in a channel other than the centre one or over a bank, move
-# straight out to the nearer strip at the same x, and the next legalization puts them on its rows.
-# In run top-17 the half bus registers' inverters and hold multiplexers, and the repair buffers on
-# their nets, filled the channels beside the registers' gaps (1,025 cells of the top module and
-# 1,036 buffers in four channels), and global routing overflowed where their wires left the
-# channels over the banks' edges. The centre channel carries the north-south wires of the row and
-# keeps its buffers. Legalization alone put a third of the moved cells back on the channels' rows,
-# the nearest free ones, so the channels are blocked until placement ends; the slew repair's
+# Cells that land in the bank row, in a channel other than the first and the centre one or over a
+# bank, move straight out to the nearer strip at the same x, and the next legalization puts them on
+# its rows. In run top-17 the half bus registers' inverters and hold multiplexers, and the repair
+# buffers on their nets, filled the channels beside the registers' gaps (1,025 cells of the top
+# module and 1,036 buffers in four channels), and global routing overflowed where their wires left
+# the channels over the banks' edges. The centre channel carries the north-south wires of the row
+# and keeps its buffers. Legalization alone put a third of the moved cells back on the channels'
+# rows, the nearest free ones, so the channels are blocked until placement ends; the slew repair's
 # buffers over the banks then had no row within reach (DPL-0036, run top-20a) and move out too.
+# The first channel keeps the register block's cells, about 1,200, which global placement puts
+# there, beside the APB bridge at the west edge: it did not overflow in top-17, and moved out in
+# top-20 they were packed over its mouth, where 1,723 of the detailed router's 2,349 violations
+# after five passes lay (x 158 to 172 um, y 194 to 200 um).
 proc channel_boxes {} {
   set block [ord::get_db_block]
   set banks {}
@@ -23,7 +27,7 @@ proc channel_boxes {} {
 
   set channels {}
   for {set k 1} {$k < [llength $banks]} {incr k} {
-    if {$k == $middle} continue
+    if {$k == 1 || $k == $middle} continue
     lappend channels [list [[[lindex $banks [expr {$k - 1}]] getBBox] xMax] $row_bottom \
                            [[[lindex $banks $k] getBBox] xMin] $row_top]
   }
@@ -76,9 +80,12 @@ proc clear_channels {} {
   }
   set row_west [tcl::mathfunc::min {*}[lmap box $banks { $box xMin }]]
   set row_east [tcl::mathfunc::max {*}[lmap box $banks { $box xMax }]]
-  set centre [lsort -integer [lmap box $banks { $box xMax }]]
-  set centre_west [lindex $centre [expr {[llength $banks] / 2 - 1}]]
-  set centre_east [lindex [lsort -integer [lmap box $banks { $box xMin }]] [expr {[llength $banks] / 2}]]
+  set easts [lsort -integer [lmap box $banks { $box xMax }]]
+  set wests [lsort -integer [lmap box $banks { $box xMin }]]
+  set kept {}
+  foreach k [list 1 [expr {[llength $banks] / 2}]] {
+    lappend kept [list [lindex $easts [expr {$k - 1}]] [lindex $wests $k]]
+  }
 
   set moved 0
   foreach inst [$block getInsts] {
@@ -87,7 +94,15 @@ proc clear_channels {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$y <= $row_bottom || $y >= $row_top} continue
-    if {$x <= $row_west || $x >= $row_east || ($x > $centre_west && $x < $centre_east)} continue
+    if {$x <= $row_west || $x >= $row_east} continue
+    set keep 0
+    foreach span $kept {
+      lassign $span x0 x1
+      if {$x > $x0 && $x < $x1} {
+        set keep 1
+      }
+    }
+    if {$keep} continue
     if {$y > $row_middle} {
       set target [expr {$row_top + $halo}]
     } else {
