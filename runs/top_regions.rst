@@ -313,3 +313,58 @@ Without the blockages, legalization put 1,137 of them back in the channels.
 
 Top-20a, the first version, stopped in legalization with DPL-0036 on 18 ``wire`` buffers that the slew repair had
 put over the banks, which have no row within reach. Top-20 moves cells over the banks to the strips as well.
+
+Top-20 placed on the bank's early views while the bank was rebuilt (bank-11), and then again on its final views. The
+early views, written from the bank's clock tree database, give its outputs about 94 ps more clock-to-output than the
+final ones (``buf_ready``: 481 ps against 387 ps at the smallest load), so the early run's timing is not a figure of
+the design; it served to judge routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-17
+     - top-20 on early views
+     - top-20
+   * - cells moved to the strips after global placement, before and after the last legalization
+     - none
+     - 3,407, 219, 28
+     - 3,346, 207, 30
+   * - placement WNS (ps), TNS (ns)
+     - -14.5, -0.07
+     - -80.3, -1.09
+     - -32.9, -0.28
+   * - after the tree: setup WNS (ps), TNS (ns), hold (ps)
+     - -88.3, -19.8, +19.9
+     - -153.3, -82.8, +19.7
+     - -93.1, -22.1, +19.8
+   * - skew over the registers and the banks' flops, slow and fast (ps)
+     - 60.1, 51.8
+     - 98.9, 84.6
+     - 61.9, 50.9
+   * - global routing of the placement alone, tracks over
+     - 7,422 after 10 passes
+     - 0 after 9 passes (3.5 minutes)
+     - not run
+   * - the flow's global routing after the tree, tracks over
+     - 1,315 after 30 passes
+     - 0 after 9 passes
+     - 0 after 8 passes
+   * - after global routing and its repair: setup WNS (ps), endpoint TNS (ns), failing endpoints
+     - not reached
+     - -257.0, -281.0, 2,167
+     - -203.6, -173.1, 2,083
+
+The flow's global routing converged for the first time in any run of the top. Setup after global routing is much
+worse than after the tree: before its repair the worst path read -309 ps (``half_data[494]``), against -93 ps with
+placement-estimated wires, on the long wires from the banks to the return path and the allocators.
+
+Detailed routing of the early run went from 43,109 violations after the first pass to 3,420 after the fourth and
+then stayed near 2,100 (2,349, 2,231, 2,142, 2,113 after passes 6 to 9), at about 11 minutes a pass with another
+run beside it. The router's report after five passes puts 1,723 of the 2,349 violations at x 158 to 172 um and y
+194 to 200 um (shorts and end-of-line keep-outs on M2 to M5, nets of the register block): the register block's
+cells, about 1,200, which global placement puts in the first channel beside the APB bridge, had been moved to the
+north strip at the same x and packed over the channel's mouth. The rest lie along the banks' north edges, 10 to 20
+in each 50 um. The early run was stopped after nine passes, and top-20's uncapped detailed routing after one.
+Top-20's database is routed by ``runs/top20_dirty_route.sh``, five passes, and kept as a dirty database for a
+whole sign-off run. Top-21 leaves the first channel to the register block.
