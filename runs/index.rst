@@ -320,6 +320,64 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - not read
      - not read
+   * - top-19a, top-19
+     - acc_top
+     - 4
+     - trials: blockages in every channel (global placement diverged); the bus registers' gates in their regions
+       (stopped in timing repair at placement)
+     - -1,342 at the start of placement repair (top-19)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 5,358 slew-repair buffers (top-19)
+     - not read
+   * - bank-11
+     - acc_bank
+     - 4
+     - rebuilt from the committed files by ``make bank-views`` on a new machine; not signed off again
+     - +14.96 (flow's report after the ECO)
+     - 0
+     - +6.29 (flow's report after the ECO)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - top-20a
+     - acc_top
+     - 4
+     - channels cleared after placement; stopped in legalization (DPL-0036)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - top-20 (early views)
+     - acc_top
+     - 4
+     - on bank-11's early views: channels cleared; global routing converged; detailed routing stopped after nine
+       passes
+     - -80.3 placed, -153.3 after the tree, -257.0 after global routing
+     - -1.09 placed, -82.8 after the tree
+     - +19.7 after the tree
+     - 0 after 9 passes
+     - 2,113 router violations after nine passes
+     - not read
+     - not read
+   * - top-20
+     - acc_top
+     - 4
+     - on bank-11's final views: channels cleared; global routing converged; detailed routing capped at five passes
+       (``runs/top20_dirty_route.sh``)
+     - -32.9 placed, -93.1 after the tree, -203.6 after global routing
+     - -0.28 placed, -22.1 after the tree
+     - +19.8 after the tree
+     - 0 after 8 passes
+     - see top_regions.rst
+     - not read
+     - not read
 
 Records:
 
@@ -332,5 +390,5 @@ Records:
 - ``bank_eco.rst``: bank-8, the bank rebuilt, its ECO and its first whole sign-off run.
 - ``top_back_end.rst``: top-8, the top on the bank's final views, its clock tree and the routing that did not converge.
 - ``top_outline.rst``: bank-9 and bank-10 at the frozen outline, top-9 to top-11 around them.
-- ``top_regions.rst``: top-12 to top-18, regions sized to the top's units, the free queue's grant register, the
+- ``top_regions.rst``: top-12 to top-21, regions sized to the top's units, the free queue's grant register, the
   clock trunk and its tap balance.
