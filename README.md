@@ -7,13 +7,14 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 `fakeram7_256x32` header macro, on ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C). The residual store is rebanked from
 the withdrawn 256x128 shape onto four 256x64 macros a bank.
 
-![acc_top placed (run top-17): cells by unit around the eight banks, 1,217 x 227 um](runs/top17_placement_map.png)
+![acc_top placed (run top-20): cells by unit around the eight banks, 1,217 x 227 um](runs/top20_placement_map.png)
 
-The design is not signed off. The bank is signed off (SIGNOFF PASS, 27 checks) at the outline frozen with the RTL.
-The top, at the frozen outline (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze), now places within its
-timing target with regions sized to its units and an own clock trunk (runs/top_regions.rst), but its global routing
-has not yet converged, so its only routed database is the dirty one of run top-11 (runs/top_outline.rst). The RTL was
-frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
+The design is not signed off. The bank is signed off (SIGNOFF PASS, 27 checks) at the outline frozen with the RTL,
+and was rebuilt from the committed files on a new machine with the same figures (bank-11). The top, at the frozen
+outline (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze), passes the flow's global routing since run
+top-20 (runs/top_regions.rst), but its detailed routing does not converge, so its routed database and GDS (top-20,
+routed by `runs/top20_dirty_route.sh` with detailed routing capped at five passes) hold 1,949 router violations and
+miss setup. The RTL was frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
 
 ## Targets and results
 
@@ -34,15 +35,15 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Bank utilization | 52% | 51.9% routed, at the frozen outline 140.8 x 137.2 um | bank-10, `make bank-utilization` |
 | Vt mix, bank | SLVT at most 35% of cells | 7.17% in the routed bank | bank-10, `scripts/check_vt_mix.tcl` |
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-10, `make scan-sim-bank` |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the bank's final netlist and database, the top's synthesized netlist, clock tree database and netlist | bank-10, top-16, `scripts/check_withdrawn.py` |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels | bank-11, top-20, `make check-withdrawn-final` |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
 | Top timing at placement, slow corner | WNS no worse than -47 ps | -14.5 ps, TNS -0.07 ns (top-17); -23.1 ps, TNS -0.06 ns (top-14); both with the project's wire estimate from top-11's routed layers | top-17 at d8cf7e0, top-14 at e2f8880, `runs/top14_run.sh` with each run's work folder (runs/top_regions.rst) |
-| Top setup and hold after the clock tree | no negative slack | setup -46.7 ps, TNS -11.6 ns, hold +19.8 ps (open) | top-16, `runs/top14_run.sh` with its work folder |
-| Top clock skew over core registers and bank flops | balanced | 66.8 ps at the slow corner, 51.6 ps at the fast; bank clock pins within 3.8 ps | top-16, clock report |
-| Top routing | no overflow, no router violation | the flow's global routing has not converged (top-17: 1,315 tracks over after 30 passes, in the north strip around the bus registers); the only routed top is top-11's, routed keeping the overflow, 57,326 router violations | top-17, top-11 (`runs/top11_dirty_route.sh`) |
+| Top setup and hold after the clock tree | no negative slack | setup -93.1 ps, TNS -22.1 ns, hold +19.8 ps; after global routing and its repair -203.6 ps (open) | top-20, `make top-route` at 3ae9518 with the channel-clearing change of 4e76b9f |
+| Top clock skew over core registers and bank flops | balanced | 61.9 ps at the slow corner, 50.9 ps at the fast; bank clock pins within 4.5 ps | top-20, clock report |
+| Top routing | no overflow, no router violation | global routing: 0 tracks over after 8 passes (top-20, top-21); detailed routing capped at five passes: 1,949 violations (top-20); uncapped it stayed near 2,100 (top-20 on early views) | top-20, `runs/top20_dirty_route.sh` at 84bf309 |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
-| Vt mix, top | SLVT at most 35% of cells | 23.08% after the clock tree | top-16, `scripts/check_vt_mix.tcl` |
-| Scan shift, top | every chain shifts | 37 of 37 chains on the top's clock tree netlist with the bank's ECO netlist | top-16 and bank-10, `make scan-sim-top` with the netlist written from the tree database |
+| Vt mix, top | SLVT at most 35% of cells | 24.13% of 66,738 cells in the routed top | top-20, `make vt-mix` |
+| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-20 and bank-11, `make scan-sim-top` |
 | Top sign-off | SIGNOFF PASS | fails electrical, slack, clocks, ir, lvs and routing on the dirty top-11 database (drc unfinished); structure, crossings and gatesim, which failed there too, pass since on it | top-11, whole run at 1ba3e17; `--only` runs at eecb2ca |
 | Flat timing across the hierarchy | no negative slack | fails: setup -1,036.8 ps, hold -813.6 ps (func, slow), 7,108 drivers unannotated | top-11 with bank-10, `make flat-timing` |
 
@@ -54,18 +55,16 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_bank: `signoff run signoff/acc_bank.toml --record` gives SIGNOFF PASS (27 checks) at e2f8880, on the bank
   rebuilt from the current RTL (its simulation-only checks now wait for a first reset; the netlist, LEF and Liberty
   are byte-identical to bank-10's). Its figures are in `runs/signoff.csv`.
-- acc_top: the regions of top-11 kept every unit but the allocators out of the north strip; sized to their units, and
-  with the free queue counting grants a cycle late, the ingest taking the banks' ready flags last and the banks'
-  events registered beside them, top-14 placed at -23.1 ps (TNS -0.06 ns, from -690.0 ps in top-11). An own clock
-  trunk balances the banks' clock pins within 4 ps, and with a balance step ahead of the early taps (top-16) the
-  skew over the registers and the banks' flops is 66.8 ps (289 ps in top-11) and setup after the tree -46.7 ps. The flow's global routing has not converged in any run
-  yet: the ingest bus crosses the allocators and the bus registers of the halves, and each arrangement tried so far
-  (top-12, top-14, top-16, top-17) left an overflow where it was densest. Top-17 places at -14.5 ps. The only routed top is still
-  top-11's dirty database; its whole sign-off run fails, and flat timing ran on it and fails. Causes and figures are
-  in `runs/top_regions.rst` and `runs/top_outline.rst`.
-- Own checks: the scan shift simulation, the Vt mix, the bank utilization and the withdrawn-shape check ran on the
-  bank-10 final views; the scan shift simulation, the Vt mix and the withdrawn-shape check on the top-16 clock tree
-  database. Flat timing ran only on the dirty top-11 and fails.
+- acc_top: regions sized to the top's units, an own clock trunk with tap balance, and (since top-20) the channels
+  between banks cleared of logic after placement, except the centre one, which carries the row's north-south wires,
+  and (since top-21) the first, where the register block stands. Top-20's global routing converged with no overflow,
+  the first run to do so; its detailed routing stalls near 2,100 violations, most of them where the register block's
+  cells were packed over the first channel's mouth, which top-21 changes. Setup is missed: -93.1 ps after the tree
+  and -203.6 ps after global routing in top-20, on the long wires from the banks to the return path and the
+  allocators. Causes and figures are in `runs/top_regions.rst`.
+- Own checks on top-20's routed database and bank-11: the scan shift simulation (37 of 37 chains), the Vt mix (24.13%
+  at the top, 7.17% in the bank) and the withdrawn-shape check pass. Flat timing and the whole sign-off run of
+  top-20 were running at this commit; the figures in the table for them are still top-11's.
 - CI (`.ci/run` on a fresh clone of 6394d3a, empty HOME): 8 of 8 steps passed (bench, coverage and mutants 732 s).
   The later commits change top flow hooks after synthesis, documents and records, none of which CI runs.
 
