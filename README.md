@@ -44,8 +44,8 @@ miss setup. The RTL was frozen at commit 9f1cb1e; every later RTL change gives t
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 24.13% of 66,738 cells in the routed top | top-20, `make vt-mix` |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-20 and bank-11, `make scan-sim-top` |
-| Top sign-off | SIGNOFF PASS | fails electrical, slack, clocks, ir, lvs and routing on the dirty top-11 database (drc unfinished); structure, crossings and gatesim, which failed there too, pass since on it | top-11, whole run at 1ba3e17; `--only` runs at eecb2ca |
-| Flat timing across the hierarchy | no negative slack | fails: setup -1,036.8 ps, hold -813.6 ps (func, slow), 7,108 drivers unannotated | top-11 with bank-10, `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | fails electrical, slack (setup -222.2 ps at SS over 2,001 endpoints, hold -2.9 ps at FF), clocks (pclk has no tree) and lvs (57 shorts) on top-20's dirty database; 17 other checks pass; drc, routing and the rest of the run had not ended at this commit | top-20, whole run at 84bf309 |
+| Flat timing across the hierarchy | no negative slack | fails: setup -843.4 ps, hold -763.8 ps (func, slow), both on port paths timed against an ideal port clock; 7,050 drivers unannotated, 6,616 of them the bank's unloaded clock-tree dummy loads | top-20 with bank-11, `make flat-timing` |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
@@ -63,8 +63,8 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   and -203.6 ps after global routing in top-20, on the long wires from the banks to the return path and the
   allocators. Causes and figures are in `runs/top_regions.rst`.
 - Own checks on top-20's routed database and bank-11: the scan shift simulation (37 of 37 chains), the Vt mix (24.13%
-  at the top, 7.17% in the bank) and the withdrawn-shape check pass. Flat timing and the whole sign-off run of
-  top-20 were running at this commit; the figures in the table for them are still top-11's.
+  at the top, 7.17% in the bank) and the withdrawn-shape check pass. Flat timing fails, and its script does not yet
+  time ports as sign-off does (signoff/pending). The whole sign-off run of top-20 fails as the table gives.
 - CI (`.ci/run` on a fresh clone of 6394d3a, empty HOME): 8 of 8 steps passed (bench, coverage and mutants 732 s).
   The later commits change top flow hooks after synthesis, documents and records, none of which CI runs.
 
