@@ -83,7 +83,54 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   puts $annotation
   exit 1
 }
-puts "flat_timing: $label: [llength $banks] banks, $unannotated unannotated and $partial partially annotated drivers"
+# A driver whose net reaches no load has nothing to annotate: the tree builder's dummy loads
+# (clkload cells, whose outputs have no net) and unread input ports. They are counted apart.
+set listed {}
+set in_list 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set in_list 0
+    continue
+  }
+  if {$in_list && [string trim $line] ne ""} {
+    lappend listed [string trim $line]
+  }
+}
+if {[llength $listed] != $unannotated} {
+  puts "flat_timing: FAIL, $label: the report names [llength $listed] unannotated drivers, not $unannotated"
+  exit 1
+}
+set unloaded 0
+foreach name $listed {
+  set net {}
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+  }
+  if {[llength $pin] > 0} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "flat_timing: FAIL, $label: unannotated driver $name is neither a pin nor a port"
+    exit 1
+  }
+  set loads 0
+  if {[llength $net] > 0} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr unloaded
+  }
+}
+set unannotated [expr {$unannotated - $unloaded}]
+puts "flat_timing: $label: [llength $banks] banks, $unannotated unannotated and $partial partially annotated drivers\
+  ($unloaded more drive no load)"
 if {$unannotated > 0 || $partial > 0} {
   puts $annotation
 }
