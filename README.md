@@ -72,7 +72,7 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 
 ```
 make ci          # the test command: bench, mutants, coverage, model tests, bank flow through placement, early sign-off, checks
-make             # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (the top stops at global routing for now)
+make             # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (the top's detailed routing has not converged: see Status)
 make model       # Murphi models of the slot protocol (outside CI, about six minutes)
 make bench       # the twelve testbench runs in Verilator
 make signoff     # every level to GDS, ECO included, then signoff and the project's own checks (hours)
