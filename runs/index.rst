@@ -375,7 +375,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - -0.28 placed, -22.1 after the tree
      - +19.8 after the tree
      - 0 after 8 passes
-     - see top_regions.rst
+     - 1,949 router violations after five passes; sign-off run: setup -222.2 ps, 57 shorts
+     - not read
+     - not read
+   * - top-21
+     - acc_top
+     - 4
+     - first channel left to the register block; global routing converged; detailed routing killed for memory
+     - -29.5 placed, -98.2 after the tree, -183.4 after global routing
+     - -0.34 placed, -22.0 after the tree
+     - +19.2 after the tree
+     - 0 after 8 passes
+     - about 9,000 router violations in the third pass when stopped
      - not read
      - not read
 

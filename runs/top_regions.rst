@@ -368,3 +368,40 @@ north strip at the same x and packed over the channel's mouth. The rest lie alon
 in each 50 um. The early run was stopped after nine passes, and top-20's uncapped detailed routing after one.
 Top-20's database is routed by ``runs/top20_dirty_route.sh``, five passes, and kept as a dirty database for a
 whole sign-off run. Top-21 leaves the first channel to the register block.
+
+Top-20, routed dirty, and its sign-off run
+------------------------------------------
+
+``runs/top20_dirty_route.sh`` capped detailed routing at five passes: 41,614 violations after the first, 1,949 after
+the fifth. Fill, the final report, GDS and the slow and fast views followed. Sign-off's own routing check finds the
+same 1,949 violations: 1,106 at x 150 to 175 um, y 175 to 200 um (the register block's cells over the first
+channel's mouth), 324 at x 450 to 475 um, y 175 to 200 um (half 0's bus-register gates and buffers, moved out of
+the channel between banks 2 and 3 and packed over its mouth), and 10 or fewer in each other 25 um square. Moving
+the cells straight out of a channel thus leaves a pile at its mouth that global routing passes but detailed
+routing cannot; the moved cells need spreading along the strip, not only to its edge.
+
+The whole sign-off run at 84bf309 (``signoff run signoff/acc_top.toml -j 8 --record``):
+
+- pass: structure, crossings, equiv, placement, bench, coverage, grid, parasitics, corners, rtl, gatesim, macros,
+  power, constrained, exceptions, sdc, ir (static, 28 pin shapes a rail on M9) and mutants;
+- fail: electrical (slew over 0.32 ns at 464 pins at SS, worst 0.54 ns in the ingest), slack (setup -222.2 ps at
+  SS over 2,001 of 13,094 endpoints, TNS -148.7 ns, worst ``read_pointer_last`` to ``half_data[332]``; -33.7 ps at
+  TT; hold -2.9 ps at FF on 8 ``ing_data`` inputs), clocks (``pclk`` drives its 61 registers with no tree; their
+  clock slew is 108 ps at TT against 60), lvs (57 shorts, from the router's violations) and routing (30 of 34
+  rules).
+
+Own checks on the same database with bank-11: scan shift 37 of 37 chains, Vt mix 24.13% SLVT of 66,738 cells,
+withdrawn shape clean. Flat timing fails in all four sessions: every annotated driver has its parasitics (the
+7,050 unannotated ones reach no load: 827 clock-tree dummy loads in each bank copy and unread inputs), but its worst
+figures lie on ports (setup -843.4 ps at ``scan_out[31]``, hold -763.8 ps at ``ing_data[78]``, func, slow),
+whose external delays the script sets against an ideal port clock while the registers' clocks are propagated.
+
+Top-21 (stopped)
+----------------
+
+Top-21 leaves the first channel to the register block: 2,084 cells moved after global placement (top-20: 3,346).
+Placement -29.5 ps, TNS -0.34 ns; after the tree -98.2 ps, TNS -22.0 ns, hold +19.2 ps, skew 63.2 and 52.5 ps;
+global routing 0 tracks over after 8 passes; after its repair -183.4 ps, endpoint TNS -153.0 ns. Its detailed
+routing was killed by the kernel for want of memory twice, beside top-20's sign-off run and flat timing (39,773,
+10,080 and about 9,000 violations in its first three passes the first time). A detailed router of the top needs
+about 24 GB, so it runs beside nothing larger than one sign-off check.
