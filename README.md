@@ -44,8 +44,8 @@ miss setup. The RTL was frozen at commit 9f1cb1e; every later RTL change gives t
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 24.13% of 66,738 cells in the routed top | top-20, `make vt-mix` |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-20 and bank-11, `make scan-sim-top` |
-| Top sign-off | SIGNOFF PASS | fails electrical, slack (setup -222.2 ps at SS over 2,001 endpoints, hold -2.9 ps at FF), clocks (pclk has no tree) and lvs (57 shorts) on top-20's dirty database; 17 other checks pass; drc, routing and the rest of the run had not ended at this commit | top-20, whole run at 84bf309 |
-| Flat timing across the hierarchy | no negative slack | fails: setup -843.4 ps, hold -763.8 ps (func, slow), both on port paths timed against an ideal port clock; 7,050 drivers unannotated, 6,616 of them the bank's unloaded clock-tree dummy loads | top-20 with bank-11, `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | fails electrical, slack (setup -222.2 ps at SS over 2,001 endpoints, hold -2.9 ps at FF), clocks (pclk has no tree), lvs (57 shorts) and routing (1,949 violations) on top-20's dirty database; 18 other checks pass; drc had not ended at this commit | top-20, whole run at 84bf309 |
+| Flat timing across the hierarchy | no negative slack | fails: setup -843.4 ps, hold -763.8 ps (func, slow), both on port paths timed against an ideal port clock; every driver with a load annotated | top-20 with bank-11, `make flat-timing` at 91ec75c |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
@@ -58,8 +58,9 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_top: regions sized to the top's units, an own clock trunk with tap balance, and (since top-20) the channels
   between banks cleared of logic after placement, except the centre one, which carries the row's north-south wires,
   and (since top-21) the first, where the register block stands. Top-20's global routing converged with no overflow,
-  the first run to do so; its detailed routing stalls near 2,100 violations, most of them where the register block's
-  cells were packed over the first channel's mouth, which top-21 changes. Setup is missed: -93.1 ps after the tree
+  the first run to do so; its detailed routing stalls near 2,100 violations, most of them where cells moved out of
+  the channels were packed over the channels' mouths (1,106 over the first, 324 over the one between banks 2 and
+  3). Top-21 leaves the first channel alone; its detailed routing was killed for memory and has no figure. Setup is missed: -93.1 ps after the tree
   and -203.6 ps after global routing in top-20, on the long wires from the banks to the return path and the
   allocators. Causes and figures are in `runs/top_regions.rst`.
 - Own checks on top-20's routed database and bank-11: the scan shift simulation (37 of 37 chains), the Vt mix (24.13%
