@@ -44,7 +44,7 @@ miss setup. The RTL was frozen at commit 9f1cb1e; every later RTL change gives t
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 24.13% of 66,738 cells in the routed top | top-20, `make vt-mix` |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-20 and bank-11, `make scan-sim-top` |
-| Top sign-off | SIGNOFF PASS | fails electrical, slack (setup -222.2 ps at SS over 2,001 endpoints, hold -2.9 ps at FF), clocks (pclk has no tree), lvs (57 shorts) and routing (1,949 violations) on top-20's dirty database; 18 other checks pass; drc had not ended at this commit | top-20, whole run at 84bf309 |
+| Top sign-off | SIGNOFF PASS | fails electrical, slack (setup -222.2 ps at SS over 2,001 endpoints, hold -2.9 ps at FF), clocks (pclk has no tree), lvs (57 shorts), routing (1,949 violations), drc (12 of 15 rules, at the same piles) and levels (bank-11's GDS not yet judged by a bank run); 22 checks pass; SIGNOFF FAIL | top-20, whole run at 84bf309 |
 | Flat timing across the hierarchy | no negative slack | fails: setup -843.4 ps, hold -763.8 ps (func, slow), both on port paths timed against an ideal port clock; every driver with a load annotated | top-20 with bank-11, `make flat-timing` at 91ec75c |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
@@ -66,8 +66,7 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - Own checks on top-20's routed database and bank-11: the scan shift simulation (37 of 37 chains), the Vt mix (24.13%
   at the top, 7.17% in the bank) and the withdrawn-shape check pass. Flat timing fails, and its script does not yet
   time ports as sign-off does (signoff/pending). The whole sign-off run of top-20 fails as the table gives.
-- CI (`.ci/run` on a fresh clone of 6394d3a, empty HOME): 8 of 8 steps passed (bench, coverage and mutants 732 s).
-  The later commits change top flow hooks after synthesis, documents and records, none of which CI runs.
+- CI (`.ci/run` on a fresh clone of fca9e5c, empty HOME): 8 of 8 steps passed (bench, coverage and mutants 848 s).
 
 ## Using it
 
