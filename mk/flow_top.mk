@@ -49,7 +49,7 @@ top-bank-views:
 
 top-floorplan: top-synth top-bank-views
 	$(call top_stage,floorplan,PLACEMENT,$(addprefix $(TOP_FLOW)/,func.sdc post_synth.tcl outline.tcl floorplan.tcl \
-	  post_floorplan.tcl pdn.tcl parasitics.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth_netlist,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan)
+	  post_floorplan.tcl pdn.tcl pin_straps.tcl parasitics.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth_netlist,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
 	$(call top_stage,place,CLOCK TREE,$(addprefix $(TOP_FLOW)/,post_global_place.tcl pre_detail_place.tcl post_place.tcl channel_clear.tcl) \

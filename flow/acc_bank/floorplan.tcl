@@ -62,17 +62,42 @@ proc ports_matching {patterns} {
 # Pins sit on M6 with their centres on M7 tracks, where the top's vertical wires land on them.
 # Each pin is a short bar along an M6 track at its edge. A pin drawn across the track is too narrow for a via from M5
 # at the wire width, and at any other width it breaks the layer's width table and rectangle rule.
+# The top's M7 supply straps (0.544 um wide) cross the bank at x = 2.512 um + k * 5.024 um from its origin, one of
+# VDD or VSS in each period (flow/acc_top/pdn.tcl keeps them there). A top wire landing on a pin under a strap, or
+# within the wide-wire spacing of one, can only come in from M5 through the bank's obstruction: in run top-22 those
+# pins gave the 490 detailed-routing violations left along the banks' edges. Pins therefore keep their centre track
+# 0.40 um from a strap's centre line (half the strap, 0.072 um of spacing and half a wire, 0.36 um, and a margin).
+set ::strap_phase 2.512
+set ::strap_period 5.024
+set ::strap_clear 0.40
 proc place_pin_row {names left right y} {
   set track_offset 0.016
   set track_pitch 0.064
+  # Pins on one track need five tracks between centres: 0.256 um of pin and 0.064 um between the ends.
+  set min_step 5
   set y [expr {$track_offset + floor(($y - $track_offset) / $track_pitch + 1e-6) * $track_pitch}]
-  set step [expr {($right - $left) / [llength $names]}]
-  set x [expr {$left + $step / 2}]
-  foreach name $names {
-    set track [expr {round(($x - $track_offset) / $track_pitch)}]
-    place_pin -pin_name $name -layer M6 -pin_size {0.256 0.032} \
+  set allowed {}
+  set first [expr {int(ceil(($left - $track_offset) / $track_pitch - 1e-6))}]
+  set last [expr {int(floor(($right - $track_offset) / $track_pitch + 1e-6))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set x [expr {$track_offset + $track * $track_pitch}]
+    set d [expr {fmod($x - $::strap_phase, $::strap_period)}]
+    if {$d < 0} { set d [expr {$d + $::strap_period}] }
+    if {$d > $::strap_period / 2} { set d [expr {$::strap_period - $d}] }
+    if {$d >= $::strap_clear} { lappend allowed $track }
+  }
+  # The pins spread evenly over the free tracks, in the order given.
+  set count [llength $names]
+  set free [llength $allowed]
+  set previous ""
+  for {set i 0} {$i < $count} {incr i} {
+    set track [lindex $allowed [expr {int(floor(($i + 0.5) * $free / $count))}]]
+    if {$previous ne "" && $track - $previous < $min_step} {
+      error "pin row at y $y: [lindex $names $i] [expr {$track - $previous}] tracks from the pin before"
+    }
+    place_pin -pin_name [lindex $names $i] -layer M6 -pin_size {0.256 0.032} \
       -location [list [expr {$track_offset + $track * $track_pitch}] $y]
-    set x [expr {$x + $step}]
+    set previous $track
   }
 }
 

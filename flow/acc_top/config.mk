@@ -44,6 +44,8 @@ export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# Fails the floorplan where a bank's edge pin lies under or beside a top M7 strap.
+export POST_PDN_TCL = $(TOP_DIR)/pin_straps.tcl
 
 # SCAN
 # Flops become scan flops after the floorplan, where the placement regions are also drawn, and
@@ -63,7 +65,12 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 20
+# Run top-22 missed hold by 1.3 ps at FF on six inputs of a bank (from u_sched) in the sign-off run, with 20 ps here.
+export HOLD_SLACK_MARGIN = 30
+# Run top-22's sign-off run found 526 pins over the 0.32 ns slew limit at SS (worst 0.566 ns in u_ingest) and three
+# over the capacitance limit, after the flow's repairs had worked to the limits themselves on estimated wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export TOP_CHANNEL_CLEAR_TCL = $(TOP_DIR)/channel_clear.tcl

@@ -12,7 +12,25 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.72
+# The M7 straps stand at the same place over every bank: their pitch, 10.048 um, divides the banks' step of
+# 150.72 um, and each strap's centre line is 2.512 um + k * 5.024 um from a bank's origin, where the bank's edge pins
+# leave their tracks free (flow/acc_bank/floorplan.tcl). Straps over the pins had left about 490 detailed-routing
+# violations at the banks' edges in run top-22. pin_straps.tcl checks the result after the grid is built.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bank_origins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acc_bank"} {
+    lappend bank_origins [expr {[lindex [$inst getOrigin] 0] / double($dbu)}]
+  }
+}
+set bank_origins [lsort -real $bank_origins]
+set m7_pitch 10.048
+set m7_width 0.544
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_offset [expr {fmod([lindex $bank_origins 0] + 2.512 - $m7_width / 2 - $core_left, $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
+  -offset [format %.3f $m7_offset]
 # Run top-11 dropped 2.03% at the banks (static, fed on the M9 straps), most of it along the M8 straps and the M7
 # segments between them; M8 carries no signal, so its straps stand twice as dense.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
