@@ -72,3 +72,27 @@ foreach scene [dict keys $register_arrivals] {
   puts [format "top_clock: %-14s %-5s skew over the top's registers and the banks' flops %5.1f ps" \
     all $scene [expr {$high - $low}]]
 }
+
+# APB CLOCK
+# The APB registers have a tree of their own from pclk; their insertion and skew are reported apart.
+set apb_pins [all_registers -clock [get_clocks apb_clk] -edge_triggered -clock_pins]
+if {[llength $apb_pins] == 0} {
+  error "top_clock_report: no register on apb_clk"
+}
+set apb_arrivals [clock_pin_arrivals $apb_pins]
+foreach scene [dict keys $apb_arrivals] {
+  report_arrivals "apb registers" $scene [dict get $apb_arrivals $scene] 0
+}
+
+# CLOCK SLEW
+# The worst transition at the clock pins of the top's registers and the banks, by clock, over the corners loaded.
+foreach clock {core_clk apb_clk} {
+  set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+  if {$clock eq "core_clk"} { set pins [concat $pins $bank_pins] }
+  set worst {}
+  foreach pin $pins {
+    lappend worst [list [sta::time_sta_ui [get_property $pin slew_max]] [get_full_name $pin]]
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $worst] 0] slew name
+  puts [format "top_clock: %-14s worst clock slew %5.1f ps at %s, over %d pins" $clock $slew $name [llength $pins]]
+}

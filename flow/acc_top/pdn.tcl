@@ -34,7 +34,10 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 
 # Run top-11 dropped 2.03% at the banks (static, fed on the M9 straps), most of it along the M8 straps and the M7
 # segments between them; M8 carries no signal, so its straps stand twice as dense.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 8.0
+# Top-22's sign-off run, which counts each bank's own power (30 mW) into the top's, dropped 1.57% on VDD at u_bank0
+# and 1.54% on VSS at u_bank3 against 1.5%, fed on the M9 straps: the current crossed up to 21.6 um of M8 to reach
+# one. M9 carries no signal, so its straps stand twice as dense.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 8.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
