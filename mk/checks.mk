@@ -5,9 +5,9 @@ CHECKS_BANK_RESULTS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/eco
 CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acc_top/results/asap7/acc_top/base
 
 .PHONY: own-checks scan-sim scan-sim-bank scan-sim-top scan-sim-fails vt-mix vt-mix-fails \
-        flat-timing flat-timing-fails check-withdrawn-final bank-utilization
+        flat-timing flat-timing-fails check-withdrawn-final bank-utilization pin-straps pin-straps-fails
 
-own-checks: scan-sim vt-mix flat-timing check-withdrawn-final bank-utilization
+own-checks: scan-sim vt-mix flat-timing check-withdrawn-final bank-utilization pin-straps
 
 # SCAN SHIFT
 SCAN_SIM_BANK_NETLIST ?= $(CHECKS_BANK_RESULTS)/6_final.v
@@ -101,3 +101,17 @@ check-withdrawn-final:
 bank-utilization:
 	cd $(CHECKS_ROOT) && BANK_ODB=$(CHECKS_BANK_RESULTS)/6_final.odb BANK_CONFIG=flow/acc_bank/config.mk \
 	  TOP_CONFIG=flow/acc_top/config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# BANK PINS AGAINST THE TOP'S M7 STRAPS
+PIN_STRAPS_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+PIN_STRAPS = openroad -exit -no_init -no_splash $(CHECKS_ROOT)/scripts/pin_straps_run.tcl
+
+pin-straps:
+	PIN_STRAPS_DB=$(PIN_STRAPS_DB) $(PIN_STRAPS)
+
+# A bank moved by 0.192 um, three M7 tracks, brings some of its pins beside a strap.
+pin-straps-fails:
+	mkdir -p $(CHECKS_WORK)
+	! PIN_STRAPS_DB=$(PIN_STRAPS_DB) PIN_STRAPS_SHIFT=0.192 $(PIN_STRAPS) >$(CHECKS_WORK)/pin_straps_fails.log 2>&1
+	grep "^pin_straps:" $(CHECKS_WORK)/pin_straps_fails.log | tail -n 3
+	grep -q "bank pins under or beside an M7 strap" $(CHECKS_WORK)/pin_straps_fails.log

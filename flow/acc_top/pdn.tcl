@@ -28,7 +28,8 @@ set bank_origins [lsort -real $bank_origins]
 set m7_pitch 10.048
 set m7_width 0.544
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set m7_offset [expr {fmod([lindex $bank_origins 0] + 2.512 - $m7_width / 2 - $core_left, $m7_pitch)}]
+# pdngen's offset places the strap's centre line, counted from the core's edge.
+set m7_offset [expr {fmod([lindex $bank_origins 0] + 2.512 - $core_left, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
   -offset [format %.3f $m7_offset]
 # Run top-11 dropped 2.03% at the banks (static, fed on the M9 straps), most of it along the M8 straps and the M7

@@ -27,16 +27,17 @@ set bad {}
 set nearest 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acc_bank"} { continue }
-  set transform [$inst getTransform]
+  # The banks stand in R0 (or MX, which keeps x), so a pin's x is the bank's origin plus its own.
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "pin_straps: [$inst getName] in [$inst getOrient], which this check does not transform"
+  }
+  set origin_x [lindex [$inst getOrigin] 0]
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} { continue }
     foreach mpin [$mterm getMPins] {
       foreach geometry [$mpin getGeometry] {
         if {[[$geometry getTechLayer] getName] ne "M6"} { continue }
-        set rect [odb::Rect]
-        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-        $transform apply $rect
-        set x [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}]
+        set x [expr {($origin_x + ([$geometry xMin] + [$geometry xMax]) / 2.0) / $dbu}]
         incr pins
         foreach strap $straps {
           lassign $strap left right
