@@ -85,13 +85,13 @@ foreach scene [dict keys $apb_arrivals] {
 }
 
 # CLOCK SLEW
-# The worst transition at the clock pins of the top's registers and the banks, by clock, over the corners loaded.
+# The worst transition (in the SDC's unit, ps) at the clock pins of the top's registers and the banks, by clock, over the corners loaded.
 foreach clock {core_clk apb_clk} {
   set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
   if {$clock eq "core_clk"} { set pins [concat $pins $bank_pins] }
   set worst {}
   foreach pin $pins {
-    lappend worst [list [sta::time_sta_ui [get_property $pin slew_max]] [get_full_name $pin]]
+    lappend worst [list [get_property $pin slew_max] [get_full_name $pin]]
   }
   lassign [lindex [lsort -real -decreasing -index 0 $worst] 0] slew name
   puts [format "top_clock: %-14s worst clock slew %5.1f ps at %s, over %d pins" $clock $slew $name [llength $pins]]

@@ -172,7 +172,11 @@ if {$apb_port eq "NULL" || [$apb_port getNet] eq "NULL"} {
   error "clock_trunk: no net on the pclk port"
 }
 set apb_net [$apb_port getNet]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+# Clusters of sinks are at most 25 um across. Without the limit, in the register block, which stands
+# in a channel 10 um wide, two leaf nets of 19 and 20 flops ran along the channel, with a clock slew of 104 ps at SS
+# (a trial on the bank's early views) and 84.5 ps at TT in top-22's sign-off run, against its limit of 60 at TT.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets \
+                       -buf_list $::env(CTS_BUF_LIST) \
                        -clk_nets [concat [lmap net [concat $tap_nets [lrange $tap_parents 0 [expr {[llength $banks] - 1}]]] { $net getName }] \
                                           [list [$apb_net getName]]]]
 puts "clock_trunk: tree builder nets [llength [lindex $::env(CTS_ARGS) end]], pclk's [$apb_net getName] with [llength [$apb_net getITerms]] pins"
