@@ -59,9 +59,9 @@ top-cts: top-place
 	$(call top_stage,cts,ROUTING,$(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl) \
 	  $(PROJECT_DIR)/scripts/top_clock_report.tcl,$(TOP_WORK)/stamps/place,$(TOP_ORFS) do-cts)
 
-# Routing runs on ten threads, which the machine has free once the bank is built.
+# Routing runs on fourteen threads, which the machine has free once the bank is built and signed off.
 top-route: top-cts
-	$(call top_stage,route,FINISHING,$(TOP_FLOW)/pre_global_route.tcl,$(TOP_WORK)/stamps/cts,$(TOP_ORFS) NUM_CORES=10 do-route)
+	$(call top_stage,route,FINISHING,$(TOP_FLOW)/pre_global_route.tcl,$(TOP_WORK)/stamps/cts,$(TOP_ORFS) NUM_CORES=14 do-route)
 
 top-final: top-route
 	$(call top_stage,final,VIEWS,$(TOP_FLOW)/final_report.tcl $(TOP_BANK_DIR)/6_final.gds,$(TOP_WORK)/stamps/route,$(TOP_ORFS) do-final do-gds)
