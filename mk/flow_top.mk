@@ -56,7 +56,7 @@ top-place: top-floorplan
 	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) do-place)
 
 top-cts: top-place
-	$(call top_stage,cts,ROUTING,$(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl) \
+	$(call top_stage,cts,ROUTING,$(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_trunk.tcl clock_leaves.tcl clock_balance.tcl post_cts.tcl) \
 	  $(PROJECT_DIR)/scripts/top_clock_report.tcl,$(TOP_WORK)/stamps/place,$(TOP_ORFS) do-cts)
 
 # Routing runs on fourteen threads, which the machine has free once the bank is built and signed off.

@@ -83,6 +83,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export TOP_CLOCK_TRUNK_TCL = $(TOP_DIR)/clock_trunk.tcl
 export TOP_CLOCK_BALANCE_TCL = $(TOP_DIR)/clock_balance.tcl
+export TOP_CLOCK_LEAVES_TCL = $(TOP_DIR)/clock_leaves.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

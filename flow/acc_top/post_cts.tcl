@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# LEAVES
+source $::env(TOP_CLOCK_LEAVES_TCL)
+
 # TAP BALANCE
 estimate_parasitics -placement
 source $::env(TOP_CLOCK_BALANCE_TCL)
