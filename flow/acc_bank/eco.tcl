@@ -38,17 +38,30 @@ global_route -start_incremental
 # SLEW
 # The slow edges come from the resistance of long routed nets, which only the SPEF shows. Each such net gets one
 # buffer, placed among its slow loads and driving them alone.
+# The flow's SPEF reads a little faster than sign-off's extraction: bank-12's sign-off run found 14 pins at 0.3202 to
+# 0.3232 ns (FF) that the flow read under the limit of 0.32 ns. Nets are split from 0.30 ns (300 ps in the SDC's unit).
+set_max_transition 300 [current_design]
 set slew_report $::env(REPORTS_DIR)/6_eco_slew.rpt
 report_check_types -max_slew -violators > $slew_report
 set slow_loads [dict create]
 set report_file [open $slew_report]
 foreach line [split [read $report_file] "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins $pin_name]
-  if {[get_property $pin direction] ne "input"} {
-    error "eco: slew violation on driver pin $pin_name"
+  # Ports have no slew limit at sign-off; the report lists them by name alone.
+  if {[llength [get_pins -quiet $pin_name]] == 0} {
+    if {[llength [get_ports -quiet $pin_name]] == 0} { error "eco: slew report names unknown pin $pin_name" }
+    continue
   }
-  dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin_name
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  if {[get_property $pin direction] eq "input"} {
+    dict lappend slow_loads [get_full_name $net] $pin_name
+  } else {
+    # A slow driver pin: all its loads go behind the buffer.
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      dict lappend slow_loads [get_full_name $net] [get_full_name $load]
+    }
+  }
 }
 close $report_file
 
@@ -87,6 +100,13 @@ foreach port [get_ports scan_in*] {
   incr port_buffers
 }
 
+# SETUP
+# Bank-12's sign-off run missed setup by 1.0 ps at one endpoint (rst_n to u_write.release_late_base[5]), which the
+# flow's SPEF read 0.7 ps short. Setup is repaired to a margin of 5 ps before hold.
+# The repair estimates new wires with the platform's layer resistance and capacitance.
+source $::env(PLATFORM_DIR)/setRC.tcl
+repair_timing -setup -setup_margin 5
+
 # HOLD
 # Flat timing at the top reads hold inside a bank up to 6 ps worse than the bank alone. The 2 ps above that cover the
 # new buffers' wires and the nets that the router moves.
@@ -105,7 +125,7 @@ foreach inst [$block getInsts] {
     lappend locked_insts $inst
   }
 }
-puts "eco: [llength $changed_insts] new or resized cells, [expr {[llength $changed_insts] - $slew_buffers - $port_buffers}] of them for hold"
+puts "eco: [llength $changed_insts] new or resized cells, [expr {[llength $changed_insts] - $slew_buffers - $port_buffers}] of them for setup and hold"
 
 detailed_placement
 foreach inst $locked_insts {
