@@ -8,18 +8,18 @@ acc_bank,bench_read_rate_random,3.252
 acc_bank,bench_write_rate_conflict_free,2
 acc_bank,bench_write_rate_raw_all_banks,2
 acc_bank,bench_write_rate_raw_one_bank,2
-acc_bank,cell_area_um2,6641.79
+acc_bank,cell_area_um2,6650.97
 acc_bank,core_area_um2,19010.1
 acc_bank,die_area_um2,19309.1
 acc_bank,excepted_endpoints,0
 acc_bank,exceptions,4
-acc_bank,hold_slack_ns,0.006287
+acc_bank,hold_slack_ns,0.006585
 acc_bank,period_ns,0.943
-acc_bank,power_mw,30.1183
-acc_bank,setup_slack_ns,0.015024
+acc_bank,power_mw,30.1478
+acc_bank,setup_slack_ns,-0.001036
 acc_bank,synth_cells,33602
 acc_bank,timed_endpoints,36936
-acc_bank,wire_length_um,250071
+acc_bank,wire_length_um,249292
 acc_top,bench_read_latency_rd0,10
 acc_top,bench_read_latency_rd1,10
 acc_top,bench_read_latency_rd2,10

@@ -491,3 +491,40 @@ and its abstract, written with ``-bloat_occupied_layers``, covers M1 to M6 from 
 wire that reaches a pin from M5 ends inside the obstruction. The violations are structural, not congestion.
 Top-22 is routed by ``runs/top22_route.sh``: the flow's global routing, detailed routing capped after pass 5, on 14
 threads, then fill, the final report, GDS and the views.
+
+Bank-12 and top-23
+------------------
+
+Top-22's detailed-routing violations (about 490, all along the banks' north and south edges) were counted against
+the pins' places: each bank's edge pins are M6 bars whose centre tracks are the top's M7 tracks, and the top's M7
+supply straps (0.544 um wide, VDD and VSS 5.44 um apart) crossed the banks at a pitch of 10.88 um, which does not
+divide the banks' step of 150.72 um. About one pin in eight lay under a strap or within the wide-wire spacing of
+0.072 um of one, from 332 pins on each bank's north edge and 162 on its south edge: about 500 pins in all, the
+count of violations. Such a pin can only be reached from M5, whose wire end lies inside the bank's obstruction.
+
+Changes, each from that count or from a report of top-22's sign-off run:
+
+- The top's M7 straps stand at a pitch of 10.048 um, a fifteenth of the banks' step, with their centre lines at
+  2.512 um + k * 5.024 um from each bank's origin (``flow/acc_top/pdn.tcl``), and the bank's edge pins keep their
+  centre tracks 0.40 um from those lines (``flow/acc_bank/floorplan.tcl``): half a strap, the wide-wire spacing and
+  half a wire make 0.36 um. North pins now stand at least 0.32 um apart (five tracks), south pins 0.512 um.
+- ``flow/acc_top/pin_straps.tcl`` (the floorplan's POST_PDN hook) fails the floorplan on any bank pin under or beside
+  a strap. On its first run it failed with 224 pins, since pdngen's offset places a strap's centre line, not its
+  edge; corrected, the nearest wire edge to a strap is 0.128 um. ``make pin-straps-fails`` runs it on a top
+  database with one bank moved by three M7 tracks: it fails with 13 pins.
+- The M9 straps stand at 21.6 um (from 43.2). Top-22's sign-off run, which counts each bank's own power (30 mW) into
+  the top's 269 mW, dropped 1.57% on VDD at ``u_bank0``.
+- Flow margins: hold 30 ps (from 20; top-22's sign-off run missed hold by 1.3 ps on six bank inputs from
+  ``u_sched``), slew and capacitance 20% (top-22's run found 526 pins over the slew limit at SS).
+- Clock leaves (``flow/acc_top/clock_leaves.tcl``, after the tree): a leaf net whose flops spread over more than 40 um
+  is split along its longer side, each part with a new buffer of the leaf's type at its flops' centre, and a leaf
+  buffer more than 15 um from its flops' centre moves there. The register block in channel 0 had leaf buffers in
+  the south strip, 47 to 77 um from their flops, and one leaf net 75 um long.
+- Sink clusters at most 25 um across at the tree builder. This alone changed none of the register block's leaves.
+
+A trial top on the bank's early views (clock tree database, placement parasitics; ``TOP_WORK=build/acc_top_early``)
+served to check the floorplan, the tree and the leaves before the bank was routed. On its tree the worst clock slew
+at a register was 104.3 ps at SS (``u_regs/error[1]``), and 57 clock pins were over 60 ps; after
+``clock_leaves.tcl`` (27 leaf nets split, 3 buffers moved), the three worst were bank clock pins at 60.1 to 63.4 ps
+and no register pin was over 60 ps. Its timing is not comparable with the final views': the early views put the
+banks' clock latency 22 to 34 ps above the routed bank's (192.6 and 254.7 ps, min and max, at SS).
