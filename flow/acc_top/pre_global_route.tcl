@@ -3,16 +3,11 @@
 # the tree, because a repair of every endpoint of the top takes longer than the routing itself.
 set ::env(TNS_END_PERCENT) 10
 
-# CLOCK NET RULES
-# On a trial top (bank-12's early views, 20% slew margin), the repair after global routing stopped with GRT-0183, a
-# heap underflow in the incremental router's maze search, on a net it had just made. The tree builder gives the
-# trunk's nets a non-default rule of double spacing, and the underflow has been seen to go away once those rules are
-# taken off; the clock nets are then routed at the default spacing.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "pre_global_route: non-default rules taken off $ndr_nets nets"
+
+# REPAIR MARGINS
+# With the slew and capacitance margins of 20% that placement and the tree use, the repair after global routing
+# stopped twice with GRT-0183, a heap underflow in the incremental router's maze search, on a net that the repair had
+# just made (top-23 and a trial top on the bank's early views; taking the tree's non-default rules off did not help).
+# Top-22 repaired here without margins and did not stop, so this stage repairs to the limits themselves.
+set ::env(SLEW_MARGIN) ""
+set ::env(CAP_MARGIN) ""
