@@ -528,3 +528,52 @@ at a register was 104.3 ps at SS (``u_regs/error[1]``), and 57 clock pins were o
 ``clock_leaves.tcl`` (27 leaf nets split, 3 buffers moved), the three worst were bank clock pins at 60.1 to 63.4 ps
 and no register pin was over 60 ps. Its timing is not comparable with the final views': the early views put the
 banks' clock latency 22 to 34 ps above the routed bank's (192.6 and 254.7 ps, min and max, at SS).
+
+Top-23 (``make top-cts`` and ``make top-route`` on bank-12's final views, 4 threads to the tree, 14 to route) against
+top-22, and a variant, top-23b, with top-22's repair margins (no slew or capacitance margin, hold 20 ps), placed
+beside it from the same floorplan and stopped after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-22
+     - top-23b
+     - top-23
+   * - placement: setup WNS (ps), TNS (ns)
+     - -23.4, -0.18
+     - -199.1, -18.4
+     - -63.1, -0.32
+   * - after the tree: setup WNS (ps), TNS (ns), hold (ps)
+     - -96.1, -14.4, +19.6
+     - not run
+     - -89.7, -18.5, +29.8 (7,013 hold buffers)
+   * - clock leaves split and buffers moved
+     - none
+     - not run
+     - 31 split (32 new buffers), 3 moved
+   * - skew over the top's registers and the banks' flops, slow and fast (ps)
+     - 62.6, 52.0
+     - not run
+     - 91.9, 66.4 (the registers alone: 62.3, 43.4)
+   * - worst clock slew at a register or bank clock pin, SS (ps)
+     - not measured (84.5 at TT in the sign-off run)
+     - not run
+     - 70.4 (``bank_overwrite[7]``)
+   * - global routing: tracks over; use of M2, M6, M7
+     - 0 after 9 passes; 27.0%, 28.1%, 2.6%
+     - not run
+     - 0 after 12 passes; 27.7%, 27.6%, 2.6%
+   * - after global routing: setup WNS (ps) before and after its repair, failing endpoints after
+     - -63.6, -14.8, 8
+     - not run
+     - -67.3, -17.1, 35 (endpoint TNS -0.13 ns); hold +30.1 ps
+
+Both variants started the placement's setup repair near -570 ps (``half_data[157]``, the ingest's read pointer to
+the bus registers); the slew and capacitance margins left the repair far less to do. The skew over registers and
+bank flops grew since the bank's own clock tree paths in bank-12's views span 192.6 to 254.7 ps at SS.
+
+The repair after global routing stopped twice on GRT-0183, a heap underflow in the incremental router's maze search,
+on a net that the repair had just made: on the early-view trial with the tree's non-default rules in place, and on
+top-23's first route stage with them taken off. The stage now repairs without the slew and capacitance margins, as
+top-22 did (``flow/acc_top/pre_global_route.tcl``), and passed.
