@@ -577,3 +577,7 @@ The repair after global routing stopped twice on GRT-0183, a heap underflow in t
 on a net that the repair had just made: on the early-view trial with the tree's non-default rules in place, and on
 top-23's first route stage with them taken off. The stage now repairs without the slew and capacitance margins, as
 top-22 did (``flow/acc_top/pre_global_route.tcl``), and passed.
+
+Detailed routing of top-23 (the flow's own, 14 threads, uncapped): 40,157 violations after pass 0, then 8,858,
+7,473, 519, 85, 25, 4, 4 and 0 after pass 8, in 59 minutes (peak 25.1 GB); top-22 had stayed near 490 from pass 5
+on. The banks' edge pins under the M7 straps were the whole of top-22's remainder.
