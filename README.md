@@ -9,13 +9,13 @@ the withdrawn 256x128 shape onto four 256x64 macros a bank.
 
 ![acc_top placed (run top-22): cells by unit around the eight banks, 1,217 x 227 um](runs/top22_placement_map.png)
 
-The design is not signed off. The bank is signed off (SIGNOFF PASS, 27 checks) at the outline frozen with the RTL,
-and was rebuilt from the committed files on a new machine with the same figures (bank-11). The top, at the frozen
-outline (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze), passes the flow's global routing since run
-top-20 and, with resistance-aware global routing since top-22, nearly meets setup after it (-14.8 ps over 8
-endpoints). Its detailed routing does not converge: it stops near 490 violations, all at the banks' edge pins
-(runs/top_regions.rst), so the routed database and GDS (top-22, routed by `runs/top22_route.sh` with detailed
-routing capped after pass 5) are not clean. The RTL was frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
+The design is not signed off. Since run top-23 the top routes clean: the banks' edge pins keep clear of the top's M7
+supply straps, which now stand alike over every bank, and the flow's detailed routing reaches 0 violations after
+pass 8 (runs/top_regions.rst). Top-23 stands on bank-12, whose pins moved for it; bank-12 misses its own sign-off by
+1.0 ps of setup and 3.2 ps of slew, and the bank's ECO since 682a702 (bank-13) passes every check of a whole sign-off
+run in a second work folder, but the top has not yet been rebuilt on it. The outline is the one frozen with the RTL
+(1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze). The RTL was frozen at commit 9f1cb1e; every later
+RTL change gives the report line that called for it.
 
 ## Targets and results
 
@@ -29,21 +29,21 @@ routing capped after pass 5) are not clean. The RTL was frozen at commit 9f1cb1e
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI at 6394d3a |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
 | Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | CI at 6394d3a |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank-10 rebuilt by `make bank-views` (LEF and Liberty identical to bank-10's), `signoff run signoff/acc_bank.toml --record` at e2f8880; bank-11 (rebuilt on a new machine) the same at 3ec235d |
-| Bank setup and hold, routed, both modes, slow and fast | no negative slack | setup +15.0 ps, hold +6.3 ps | bank-10, sign-off run |
+| Bank sign-off | SIGNOFF PASS | bank-12: SIGNOFF FAIL, 25 checks pass, slack and electrical fail (setup -1.0 ps at one endpoint, slew 0.3232 ns at 14 pins against 0.32); bank-13 (ECO at 682a702, `make bank-views BANK_WORK=build/acc_bank13`): all 27 checks pass in a whole run of a copy of `signoff/acc_bank.toml` pointed at its folder, not yet recorded; earlier: SIGNOFF PASS, 27 checks | bank-10 rebuilt by `make bank-views` (LEF and Liberty identical to bank-10's), `signoff run signoff/acc_bank.toml --record` at e2f8880; bank-11 (rebuilt on a new machine) the same at 3ec235d |
+| Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-12: setup -1.0 ps, hold +6.6 ps; bank-13: setup +15.7 ps, hold +6.5 ps (bank-10: +15.0, +6.3) | bank-12, `signoff run signoff/acc_bank.toml -j 6 --record` at 3333e72; bank-13, the copy run at c815d82 |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
 | Bank DRC, LVS | no class of error beyond a stock block's | passed (no LVS deck for ASAP7: metal traced to pins) | bank-10, sign-off run |
-| Bank utilization | 52% | 51.9% routed, at the frozen outline 140.8 x 137.2 um | bank-10, `make bank-utilization` |
-| Vt mix, bank | SLVT at most 35% of cells | 7.17% in the routed bank | bank-10, `scripts/check_vt_mix.tcl` |
+| Bank utilization | 52% | 52.0% routed (bank-12; bank-10: 51.9%), at the frozen outline 140.8 x 137.2 um | bank-12, `make bank-utilization` |
+| Vt mix, bank | SLVT at most 35% of cells | 7.13% of 42,865 cells in the routed bank | bank-12, `make vt-mix` |
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-10, `make scan-sim-bank` |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels | bank-11, top-22, `make check-withdrawn-final` |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels | bank-12, top-23, `make check-withdrawn-final` |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
-| Top timing at placement, slow corner | WNS no worse than -47 ps | -14.5 ps, TNS -0.07 ns (top-17); -23.1 ps, TNS -0.06 ns (top-14); both with the project's wire estimate from top-11's routed layers | top-17 at d8cf7e0, top-14 at e2f8880, `runs/top14_run.sh` with each run's work folder (runs/top_regions.rst) |
-| Top setup and hold after the clock tree | no negative slack | setup -96.1 ps, TNS -14.4 ns, hold +19.6 ps; after global routing and its repair -14.8 ps over 8 endpoints (open; top-20: -203.6 ps) | top-22, `make top-route TOP_WORK=build/acc_top22` at 0f9ad9d |
-| Top clock skew over core registers and bank flops | balanced | 62.6 ps at the slow corner, 52.0 ps at the fast; bank clock pins within 3.6 ps | top-22, clock report |
-| Top routing | no overflow, no router violation | global routing: 0 tracks over after 9 passes; detailed routing: 514 violations after pass 4, then 489 to 495 through pass 14 (stopped), all at the banks' edge pins (top-20: 1,949 after pass 5, in piles) | top-22, `make top-route TOP_WORK=build/acc_top22` at 0f9ad9d |
+| Top timing at placement, slow corner | WNS no worse than -47 ps | top-23: -63.1 ps, TNS -0.32 ns (missed; top-22: -23.4 ps, -0.18 ns); -14.5 ps, TNS -0.07 ns (top-17); -23.1 ps, TNS -0.06 ns (top-14); both with the project's wire estimate from top-11's routed layers | top-17 at d8cf7e0, top-14 at e2f8880, `runs/top14_run.sh` with each run's work folder (runs/top_regions.rst) |
+| Top setup and hold after the clock tree | no negative slack | top-23: setup -89.7 ps, TNS -18.5 ns, hold +29.8 ps; after global routing and its repair -17.1 ps over 35 endpoints (top-22: -96.1 ps after the tree, -14.8 ps over 8 endpoints after global routing) | top-23, `make top-cts` at 3333e72 with clock_leaves.tcl of 6dfea7d, `make top-route` at 9a97170 |
+| Top clock skew over core registers and bank flops | balanced | 91.9 ps at the slow corner, 66.4 ps at the fast (the registers alone 62.3 and 43.4 ps; bank-12's own flops span 192.6 to 254.7 ps at SS); bank clock pins within 6.6 ps; worst clock slew 70.4 ps at SS (top-22: 62.6, 52.0 ps) | top-23, clock report |
+| Top routing | no overflow, no router violation | global routing: 0 tracks over after 12 passes; detailed routing: 0 violations after pass 8 (40,157 after pass 0); top-22 stayed near 490 at the banks' edge pins | top-23, `make top-route` at 9a97170 |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
-| Vt mix, top | SLVT at most 35% of cells | 23.35% of 66,537 cells in the routed top (top-20: 24.13%) | top-22, `make vt-mix` |
+| Vt mix, top | SLVT at most 35% of cells | 22.77% of 69,453 cells in the routed top (top-22: 23.35%) | top-23, `make vt-mix` |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-22 and bank-11, `make scan-sim-top` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; fails slack (setup -95.1 ps over 901 endpoints at SS, hold -1.3 ps at FF), electrical (526 slew pins at SS), clocks (clock slew 84.5 ps at TT on 36 register-block pins), ir (1.57% against 1.5%), lvs (2 shorts), routing (499 violations) and drc (4 of 7 rules), all routing faults at the banks' edge pins; top-20: setup -222.2 ps, 57 shorts | top-22, whole run at 22e2067 (`--record`) |
 | Flat timing across the hierarchy | no negative slack | top-22: fails 3 of 4 sessions, setup -110.8 ps (func, slow), hold -8.1 ps (func and shift, fast); top-20: fails 3 of 4 sessions, setup -223.1 ps, hold -0.5 ps (fast); ports timed from the mean clock arrival as sign-off times them; every driver with a load annotated | top-22 and top-20 with bank-11, `make flat-timing` at 0f9ad9d |
@@ -101,4 +101,4 @@ bank, 1.5% at the top); the project has no IR script of its own, since that woul
   and stitch, `flow/acc_bank/eco.tcl` the bank's ECO.
 - `scripts/`: the kit set-up script and the project's own checks.
 - `signoff/`: the sign-off configuration of each level, the specification's limits and the pending list.
-- `runs/`: the table of runs, the routed top's picture from the flow's final report (`acc_top_routed.png`, top-22), a record of each run that decided something, and the recorded sign-off figures.
+- `runs/`: the table of runs, the routed top's picture from the flow's final report (`acc_top_routed.png`, top-23), a record of each run that decided something, and the recorded sign-off figures.
