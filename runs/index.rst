@@ -402,6 +402,53 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 514 after pass 4, 489 to 495 from pass 5 to 14, all at the banks' edge pins
      - not read
      - not read
+   * - bank-12
+     - acc_bank
+     - 4
+     - edge pins clear of the top's M7 straps; ``make bank-views`` at 3333e72 on a new machine; whole sign-off run
+       (``signoff run signoff/acc_bank.toml -j 6 --record``): SIGNOFF FAIL, 25 checks pass, slack and electrical fail
+     - -0.73 (flow's report after the ECO); -1.0 at sign-off
+     - 0
+     - +6.6 at sign-off
+     - 0
+     - drc passed at sign-off
+     - 42,865 standard cells
+     - not read
+   * - bank-13
+     - acc_bank
+     - 4
+     - bank-12 with the ECO of 682a702 (slew split from 0.30 ns, setup repair to 5 ps), in ``build/acc_bank13``;
+       whole run of a copy of the configuration pointed there: all 27 checks pass (record: no row for the copy)
+     - +15.7 at sign-off
+     - 0
+     - +6.5 at sign-off
+     - 0
+     - drc passed at sign-off
+     - not read
+     - not read
+   * - top-23
+     - acc_top
+     - 4
+     - on bank-12's final views: M7 straps at 10.048 um, pins clear of them, M9 at 21.6 um, slew and capacitance
+       margins, clock leaves split; global routing converged; detailed routing clean after pass 8; final, GDS, views
+     - -63.1 placed, -89.7 after the tree, -17.1 after global routing
+     - -0.32 placed, -18.5 after the tree, -0.13 after global routing
+     - +29.8 after the tree, +30.1 after global routing
+     - 0 after 12 passes
+     - 0 router violations after pass 8
+     - 69,453 standard cells
+     - not read
+   * - top-23b
+     - acc_top
+     - 4
+     - top-23 with top-22's repair margins, placed beside it and stopped after placement
+     - -199.1 placed
+     - -18.4 placed
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records:
 
@@ -414,6 +461,6 @@ Records:
 - ``bank_eco.rst``: bank-8, the bank rebuilt, its ECO and its first whole sign-off run.
 - ``top_back_end.rst``: top-8, the top on the bank's final views, its clock tree and the routing that did not converge.
 - ``top_outline.rst``: bank-9 and bank-10 at the frozen outline, top-9 to top-11 around them.
-- ``top_regions.rst``: top-12 to top-22, regions sized to the top's units, the free queue's grant register, the
+- ``top_regions.rst``: top-12 to top-23 and bank-12, regions sized to the top's units, the free queue's grant register, the
   clock trunk and its tap balance.
 
