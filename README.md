@@ -44,32 +44,32 @@ RTL change gives the report line that called for it.
 | Top routing | no overflow, no router violation | global routing: 0 tracks over after 12 passes; detailed routing: 0 violations after pass 8 (40,157 after pass 0); top-22 stayed near 490 at the banks' edge pins | top-23, `make top-route` at 9a97170 |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 22.77% of 69,453 cells in the routed top (top-22: 23.35%) | top-23, `make vt-mix` |
-| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-22 and bank-11, `make scan-sim-top` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; fails slack (setup -95.1 ps over 901 endpoints at SS, hold -1.3 ps at FF), electrical (526 slew pins at SS), clocks (clock slew 84.5 ps at TT on 36 register-block pins), ir (1.57% against 1.5%), lvs (2 shorts), routing (499 violations) and drc (4 of 7 rules), all routing faults at the banks' edge pins; top-20: setup -222.2 ps, 57 shorts | top-22, whole run at 22e2067 (`--record`) |
-| Flat timing across the hierarchy | no negative slack | top-22: fails 3 of 4 sessions, setup -110.8 ps (func, slow), hold -8.1 ps (func and shift, fast); top-20: fails 3 of 4 sessions, setup -223.1 ps, hold -0.5 ps (fast); ports timed from the mean clock arrival as sign-off times them; every driver with a load annotated | top-22 and top-20 with bank-11, `make flat-timing` at 0f9ad9d |
+| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-23 and bank-12, `make scan-sim-top` |
+| Top sign-off | SIGNOFF PASS | top-23: not finished at this writing; 21 checks pass (ir, lvs and the clock slew now among them), fails slack (setup -118.9 ps over 832 endpoints at SS, hold -12.9 ps at FF on 25 scan inputs in u_free_queue), electrical (456 slew pins at SS, worst 0.563 ns in u_ingest) and clocks (port skew 58.3 ps against 47.15); routing and drc still running; top-22: SIGNOFF FAIL, 22 pass | top-23, whole run with `--record`, started at c815d82 |
+| Flat timing across the hierarchy | no negative slack | top-23: fails 3 of 4 sessions, setup -183.9 ps (func, slow), hold -19.4 ps (func and shift, fast); top-22: setup -110.8 ps, hold -8.1 ps; ports timed from the mean clock arrival as sign-off times them; every driver with a load annotated | top-23 with bank-12, `make flat-timing` at c815d82 |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
 
 ## Status
 
-- acc_bank: `signoff run signoff/acc_bank.toml --record` gives SIGNOFF PASS (27 checks) at e2f8880, on the bank
-  rebuilt from the current RTL (its simulation-only checks now wait for a first reset; the netlist, LEF and Liberty
-  are byte-identical to bank-10's). Its figures are in `runs/signoff.csv`.
-- acc_top: regions sized to the top's units, an own clock trunk with tap balance (the APB clock on the tree builder's
-  list since top-22), and the channels between banks cleared of logic after placement, except the centre one, which
-  carries the row's north-south wires, and the first, where the register block stands. Since top-22 the cleared cells
-  are spread over the strips under 70% fill instead of being packed at the channels' mouths, and global routing is
-  resistance-aware: setup after global routing and its repair went from -203.6 ps (top-20) to -14.8 ps over 8
-  endpoints, and detailed routing from 1,949 violations in two piles to about 490 at the banks' edge pins, where
-  wires to the M6 edge pins end inside the bank abstract's obstruction or meet the top's M7 straps. Causes and
-  figures are in `runs/top_regions.rst`. The top has no ECO stage: a trial on top-20 (`runs/top20_eco_trial.tcl`) sent
-  the router over the whole die and stopped on DRT-1231.
-- Own checks on top-22's routed database and bank-11: the scan shift simulation (37 of 37 chains), the Vt mix (23.35%
-  at the top, 7.17% in the bank) and the withdrawn-shape check pass. Flat timing, which times ports from the mean
-  clock arrival as sign-off does, fails 3 of 4 sessions (setup -110.8 ps at SS, hold -8.1 ps at FF). The whole
-  sign-off run of top-22 fails as the table gives; bank-11's own sign-off run passes.
-- CI (`.ci/run` on a fresh clone of fca9e5c, empty HOME): 8 of 8 steps passed (bench, coverage and mutants 848 s).
+- acc_bank: bank-12 (edge pins clear of the top's M7 straps) fails its recorded sign-off run by 1.0 ps of setup at one
+  endpoint and 3.2 ps of slew at 14 pins (`signoff/pending`, row bank_signoff). The bank's ECO since 682a702 splits
+  slow nets from 0.30 ns and repairs setup to 5 ps; built from it in a second work folder, bank-13 passes all 27
+  checks in a whole run of a copy of the configuration pointed there (setup +15.7 ps, hold +6.5 ps). Its own recorded
+  run of `signoff/acc_bank.toml` is still to be made, once build/acc_bank holds it.
+- acc_top: top-23, on bank-12, routes clean (0 router violations after pass 8; top-22 stayed near 490). The banks'
+  edge pins keep clear of the top's M7 straps, whose pitch now divides the banks' step, and a floorplan check
+  (`flow/acc_top/pin_straps.tcl`, `make pin-straps`, seen to fail by `make pin-straps-fails`) holds them so. The M9
+  straps are twice as dense, and the sign-off IR drop now passes. Clock leaves that ran long or stood far from their
+  flops are split or moved after the tree, and the register block's clock slew now passes. Setup (-118.9 ps at
+  sign-off), hold at FF (-12.9 ps), slew (456 pins), port skew (58.3 ps) and the placement target (-63.1 ps) are
+  open. Causes and figures are in `runs/top_regions.rst`.
+- A top on bank-13 (top-24) has been started in a second work folder and is not finished: a clean checkout's
+  `make` builds bank-13 and a top on it, which no run has yet completed.
+- Own checks on top-23 and bank-12: scan shift 37 of 37 chains, Vt mix 22.77% at the top and 7.13% in the bank,
+  withdrawn shape absent, bank pins clear of the straps, bank utilization 52.0% pass; flat timing fails 3 of 4 sessions.
+- CI (`.ci/run` on a fresh clone of c52cb19, empty HOME): 8 of 8 steps passed in 2,108 s.
 
 ## Using it
 
