@@ -45,7 +45,7 @@ RTL change gives the report line that called for it.
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
 | Vt mix, top | SLVT at most 35% of cells | 22.77% of 69,453 cells in the routed top (top-22: 23.35%) | top-23, `make vt-mix` |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-23 and bank-12, `make scan-sim-top` |
-| Top sign-off | SIGNOFF PASS | top-23: not finished at this writing; 21 checks pass (ir, lvs and the clock slew now among them), fails slack (setup -118.9 ps over 832 endpoints at SS, hold -12.9 ps at FF on 25 scan inputs in u_free_queue), electrical (456 slew pins at SS, worst 0.563 ns in u_ingest) and clocks (port skew 58.3 ps against 47.15); routing and drc still running; top-22: SIGNOFF FAIL, 22 pass | top-23, whole run with `--record`, started at c815d82 |
+| Top sign-off | SIGNOFF PASS | top-23: SIGNOFF FAIL, 25 checks pass, routing (0 router violations) and drc now among them with ir, lvs and the clock slew; fails slack (setup -118.9 ps over 832 endpoints at SS, hold -12.9 ps at FF on 25 scan inputs in u_free_queue), electrical (456 slew pins at SS, worst 0.563 ns in u_ingest), clocks (port skew 58.3 ps against 47.15) and levels (bank-12's own run fails); top-22: SIGNOFF FAIL, 22 pass | top-23, whole run with `--record`, started at c815d82 |
 | Flat timing across the hierarchy | no negative slack | top-23: fails 3 of 4 sessions, setup -183.9 ps (func, slow), hold -19.4 ps (func and shift, fast); top-22: setup -110.8 ps, hold -8.1 ps; ports timed from the mean clock arrival as sign-off times them; every driver with a load annotated | top-23 with bank-12, `make flat-timing` at c815d82 |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
@@ -64,9 +64,10 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   straps are twice as dense, and the sign-off IR drop now passes. Clock leaves that ran long or stood far from their
   flops are split or moved after the tree, and the register block's clock slew now passes. Setup (-118.9 ps at
   sign-off), hold at FF (-12.9 ps), slew (456 pins), port skew (58.3 ps) and the placement target (-63.1 ps) are
-  open. Causes and figures are in `runs/top_regions.rst`.
-- A top on bank-13 (top-24) has been started in a second work folder and is not finished: a clean checkout's
-  `make` builds bank-13 and a top on it, which no run has yet completed.
+  open. Its whole sign-off run ends SIGNOFF FAIL with 25 checks passed, routing and drc among them. Causes and figures are in `runs/top_regions.rst`.
+- A top on bank-13 (top-24, second work folder) stopped in the repair after global routing on GRT-0183, a crash of
+  the incremental router that top-23's second attempt escaped (`signoff/pending`, row top_grt_crash). A clean
+  checkout's `make` builds bank-13 and a top on it, which no run has yet completed.
 - Own checks on top-23 and bank-12: scan shift 37 of 37 chains, Vt mix 22.77% at the top and 7.13% in the bank,
   withdrawn shape absent, bank pins clear of the straps, bank utilization 52.0% pass; flat timing fails 3 of 4 sessions.
 - CI (`.ci/run` on a fresh clone of c52cb19, empty HOME): 8 of 8 steps passed in 2,108 s.
