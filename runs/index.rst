@@ -418,7 +418,9 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - acc_bank
      - 4
      - bank-12 with the ECO of 682a702 (slew split from 0.30 ns, setup repair to 5 ps), in ``build/acc_bank13``;
-       whole run of a copy of the configuration pointed there: all 27 checks pass (record: no row for the copy)
+       whole run of a copy of the configuration pointed there: all 27 checks pass (record: no row for the copy);
+       moved to ``build/acc_bank``, where ``make bank-views`` at d9082c4 found every stage current, and signed off
+       by ``signoff run signoff/acc_bank.toml -j 6 --record``: SIGNOFF PASS, 27 checks pass
      - +15.7 at sign-off
      - 0
      - +6.5 at sign-off

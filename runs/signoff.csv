@@ -13,13 +13,13 @@ acc_bank,core_area_um2,19010.1
 acc_bank,die_area_um2,19309.1
 acc_bank,excepted_endpoints,0
 acc_bank,exceptions,4
-acc_bank,hold_slack_ns,0.006585
+acc_bank,hold_slack_ns,0.006495
 acc_bank,period_ns,0.943
-acc_bank,power_mw,30.1478
-acc_bank,setup_slack_ns,-0.001036
+acc_bank,power_mw,30.1477
+acc_bank,setup_slack_ns,0.01568
 acc_bank,synth_cells,33602
 acc_bank,timed_endpoints,36936
-acc_bank,wire_length_um,249292
+acc_bank,wire_length_um,249335
 acc_top,bench_read_latency_rd0,10
 acc_top,bench_read_latency_rd1,10
 acc_top,bench_read_latency_rd2,10
