@@ -2,7 +2,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
 CHECKS_KIT ?= $(CHECKS_ROOT)/build/kit/asap7
 CHECKS_BANK_RESULTS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/eco
-CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acc_top/results/asap7/acc_top/base
+CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acc_top/results/asap7/acc_top/eco
 
 .PHONY: own-checks scan-sim scan-sim-bank scan-sim-top scan-sim-fails vt-mix vt-mix-fails \
         flat-timing flat-timing-fails check-withdrawn-final bank-utilization pin-straps pin-straps-fails
@@ -14,7 +14,7 @@ SCAN_SIM_BANK_NETLIST ?= $(CHECKS_BANK_RESULTS)/6_final.v
 # The ECO adds hold buffers inside the chains but changes no chain's order, so the stitched description stands.
 SCAN_SIM_BANK_CHAINS ?= $(CHECKS_ROOT)/build/acc_bank/results/asap7/acc_bank/base/scan_chains.txt
 SCAN_SIM_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
-SCAN_SIM_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
+SCAN_SIM_TOP_CHAINS ?= $(CHECKS_ROOT)/build/acc_top/results/asap7/acc_top/base/scan_chains.txt
 SCAN_SIM = $(CHECKS_ROOT)/scripts/scan_shift_sim.sh -p $(CHECKS_KIT) -h rst_n=1 \
              -m $(CHECKS_ROOT)/tb/models/fakeram_256x64.v -m $(CHECKS_ROOT)/tb/models/fakeram7_256x32.v
 

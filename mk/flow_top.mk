@@ -30,7 +30,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-bank-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-views top-bank-views
 
 # Synthesis takes its clock period from config.mk. The constraints enter the database at the
 # start of the floorplan stage, so a change to them reruns that stage and not synthesis.
@@ -66,10 +66,19 @@ top-route: top-cts
 top-final: top-route
 	$(call top_stage,final,VIEWS,$(TOP_FLOW)/final_report.tcl $(TOP_BANK_DIR)/6_final.gds,$(TOP_WORK)/stamps/route,$(TOP_ORFS) do-final do-gds)
 
+# The ECO reads the routed database in base/ and writes its own in eco/, which the final report and GDS steps of
+# ORFS then finish as they do base/. Its detailed route runs on fourteen threads, as the route stage does.
+TOP_ECO = FLOW_VARIANT=eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/acc_top/eco
+top-eco: top-final
+	$(call top_stage,eco,VIEWS,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl,$(TOP_WORK)/stamps/final,$(TOP_ORFS) $(TOP_ECO) \
+	  NUM_CORES=14 run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(TOP_RESULTS) \
+	  && $(TOP_ORFS) $(TOP_ECO) do-6_report do-gds)
+
 # Each corner's timing view is written in a session of its own.
-TOP_VIEWS = run RUN_SCRIPT=$(TOP_FLOW)/views.tcl
-top-views: top-final
-	$(call top_stage,views,,$(TOP_FLOW)/views.tcl,$(TOP_WORK)/stamps/final,$(TOP_ORFS) $(TOP_VIEWS) \
+TOP_VIEWS = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl
+top-views: top-eco
+	$(call top_stage,views,,$(TOP_FLOW)/views.tcl,$(TOP_WORK)/stamps/eco,$(TOP_ORFS) $(TOP_VIEWS) \
 	  CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow && $(TOP_ORFS) $(TOP_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast)
 
 # WITHDRAWN SHAPE

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/acc_top/results/asap7/acc_top/base/1_2_yosys.v"
-odb = "build/acc_top/results/asap7/acc_top/base/6_final.odb"
-gds = "build/acc_top/results/asap7/acc_top/base/6_final.gds"
+odb = "build/acc_top/results/asap7/acc_top/eco/6_final.odb"
+gds = "build/acc_top/results/asap7/acc_top/eco/6_final.gds"
 
 # In mode func the serial scan ports carry nothing, since scan enable is held low. The SDC gives
 # the core chains' ports 40% of the core period outside, the share of mode shift, and the APB

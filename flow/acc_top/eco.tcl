@@ -1,0 +1,215 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# TOP ECO
+# The routed top's last slew, capacitance, hold and setup misses, mended on its routed database with the extracted
+# wires of its own final report. The new and resized cells are legalized with every other cell held, and every signal
+# wire is then routed again from the kept guides, as in the bank's ECO: routing only the touched nets sent the
+# detailed router over the whole die anyway on top-20 (see runs/top20_eco_trial.tcl).
+
+# DESIGN AND PARASITICS
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(ECO_SOURCE_DIR)
+read_db $source_dir/6_final.odb
+set block [ord::get_db_block]
+
+# Each corner reads the SPEF for itself: read once, the fast corner's hold was left a few ps off.
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The port budgets count from the mean clock arrival, which needs the extracted wires. The loads set by the SDC then
+# need the SPEF read again, or they are timed wrongly.
+read_parasitics $source_dir/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics $source_dir/6_final.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc eco_report {when} {
+  puts "eco: $when"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  puts "eco: $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
+    violations"
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6_eco_$when.rpt
+}
+eco_report before
+
+# ECO SETUP
+remove_fillers
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# CLOCK TAP BALANCE
+# The tree step balances the trunk's taps on placement estimates. On the extracted wires of top-23 the taps' mean
+# register arrivals at SS were 813 to 844 ps for the large taps, but 776.6 ps at clktrunk_49_net (584 registers,
+# u_return among them), whose output registers then lay 58 ps ahead of the port registers' mean in the sign-off run
+# (at most 47.15) and captured the worst setup path from the banks early. A tap whose mean lies more than three
+# quarters of a buffer's delay ahead of the registers' mean gets buffers ahead of its tap buffer, as in the tree
+# step; a late tap is left alone. A register's tap is the first net above it that a trunk buffer drives.
+global tap_of_net
+set tap_of_net [dict create]
+proc clock_tap {net} {
+  upvar #0 tap_of_net tap_of_net
+  set path {}
+  set tap ""
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set name [$net getName]
+    if {[dict exists $tap_of_net $name]} {
+      set tap [dict get $tap_of_net $name]
+      break
+    }
+    lappend path $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    if {[string match clktrunk_* [[$driver getInst] getName]]} {
+      set tap $name
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach name $path {
+    dict set tap_of_net $name $tap
+  }
+  return $tap
+}
+set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Delay of one BUFx12 of the chain at SS, as in the tree step.
+set balance_step 21.0
+set sums [dict create]
+set counts [dict create]
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set tap [clock_tap [$iterm getNet]]
+  if {$tap eq ""} {
+    error "eco: no trunk tap above [get_full_name $pin]"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  dict incr counts $tap
+  set sum [expr {[dict exists $sums $tap] ? [dict get $sums $tap] : 0.0}]
+  dict set sums $tap [expr {$sum + $arrival}]
+  set register_sum [expr {$register_sum + $arrival}]
+  incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
+set balance_buffers 0
+dict for {tap count} $counts {
+  set mean [expr {[dict get $sums $tap] / $count}]
+  set early [expr {$register_mean - $mean}]
+  set stages [expr {$early > 0.75 * $balance_step ? int(round($early / $balance_step)) : 0}]
+  puts [format "eco: tap %s %d registers, mean %.1f ps against %.1f, %d buffers" $tap $count $mean $register_mean $stages]
+  if {$stages == 0} continue
+  set tap_buffer [[[$block findNet $tap] getFirstOutput] getInst]
+  set input [$tap_buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  for {set i 0} {$i < $stages} {incr i} {
+    set inst [odb::dbInst_create $block $balance_master "clkrebalance_${balance_buffers}"]
+    $inst setLocation {*}[$tap_buffer getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block "clkrebalance_${balance_buffers}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    incr balance_buffers
+  }
+  $input connect $net
+}
+global_connect
+puts "eco: $balance_buffers buffers ahead of early taps"
+eco_report balanced
+
+# SLEW AND CAPACITANCE
+# The slow edges come from the resistance of long routed nets, which only the SPEF shows: top-23's sign-off run
+# found 456 pins over 0.32 ns at SS, most of them flop inputs in u_ingest, up to 0.563 ns, where the repair after
+# global routing had left none. repair_design buffers them on the extracted wires; new wires are estimated with the
+# layer table of LAYER_PARASITICS_FILE. The flow's extraction read slews a little faster than sign-off's on the
+# bank (bank-12: 14 pins at 0.3202 to 0.3232 ns that the flow read under 0.32), so nets are repaired to 0.30 ns
+# (300 ps in the SDC's unit) and 90% of each capacitance limit.
+source $::env(LAYER_PARASITICS_FILE)
+set_max_transition 300 [current_design]
+repair_design -cap_margin 10 -verbose
+
+# SETUP
+# top-23's sign-off run missed setup by up to 118.9 ps at SS over 832 endpoints, on paths from the banks' response
+# ports into u_return and the allocator. Sizing and threshold swaps on the extracted wires recover part of it; the
+# repair is held to the worst tenth of the failing endpoints, as in the flow.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
+
+# HOLD
+# top-23's sign-off run missed hold by up to 12.9 ps at FF on 25 endpoints (scan inputs in u_free_queue between
+# flops on different trunk taps, and scheduler outputs into the banks), where the flow had read +30 ps after global
+# routing. The margin of 8 ps covers the new buffers' wires and the nets that the router moves, as in the bank.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+
+eco_report repaired
+
+# LEGALIZE NEW CELLS
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts $inst
+  }
+}
+puts "eco: [llength $changed_insts] new or resized cells"
+
+detailed_placement
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) == 1} {
+  # A trial of the repair alone: the database is written unrouted, under a name that no later step reads.
+  write_db $::env(RESULTS_DIR)/6_eco_repaired_unrouted.odb
+  exit
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# ROUTING
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+
+# RESULTS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
