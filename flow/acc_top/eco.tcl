@@ -47,7 +47,6 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # CLOCK TAP BALANCE
 # The tree step balances the trunk's taps on placement estimates. On the extracted wires of top-23 the taps' mean
@@ -201,7 +200,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $destroyed nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+# The whole die is globally routed again, as in the route stage: on top-25 the incremental router's end step, with
+# every net dirty, was still in its maze search after 30 minutes, where the route stage's full run took 11.
+set grt_args [list -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+  lappend grt_args -resistance_aware
+}
+log_cmd global_route {*}$grt_args
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
