@@ -581,3 +581,60 @@ top-22 did (``flow/acc_top/pre_global_route.tcl``), and passed.
 Detailed routing of top-23 (the flow's own, 14 threads, uncapped): 40,157 violations after pass 0, then 8,858,
 7,473, 519, 85, 25, 4, 4 and 0 after pass 8, in 59 minutes (peak 25.1 GB); top-22 had stayed near 490 from pass 5
 on. The banks' edge pins under the M7 straps were the whole of top-22's remainder.
+
+Top-24 and top-25: the top on bank-13, a way round GRT-0183, and the top's ECO
+------------------------------------------------------------------------------
+
+Top-24 is the top on bank-13's views (``make top-cts``; the database in ``build/acc_top``). Its stages to the tree:
+placement -73.3 ps, TNS -0.12 ns (target -47 ps, missed); after the tree -68.1 ps, TNS -12.5 ns, hold +29.5 ps
+(7,204 hold buffers); skew over the registers and the banks' flops 94.1 ps slow, 69.4 ps fast (the registers alone
+75.3 and 52.3 ps; bank clock pins within 3.5 ps); worst clock slew 57.5 ps at SS (``u_bank5/clk``). Its route stage
+stopped on GRT-0183 inside the flow's ``repair_design`` after global routing, as the early-view trial had; the
+logs of both show the crash in that command, on a net that it had just made, and never in the setup and hold repair
+that follows it. The flow's ``repair_design`` there times each new buffer with the incremental global router at the
+buffer's unlegalized location.
+
+Top-25 is top-24's tree database routed again at d9082c4 (``make top-views``, 14 threads): the repair after global
+routing now runs ``repair_design`` on placement estimates with the 20% slew and capacitance margins, legalizes its
+buffers, and routes them in one incremental step of its own (``flow/acc_top/pre_global_route.tcl``). Global routing
+reached 0 tracks over after 7 passes; ``repair_design`` inserted 6 buffers, and global-routing parasitics then read
+1,536 slew pins over the limit; setup -58.9 ps before the timing repair and -3.5 ps at 2 endpoints after it, hold
++30.0 ps. Detailed routing: 41,218 / 9,739 / 7,791 / 497 / 54 / 27 / 7 / 3 / 3 / 0 violations after passes 0 to 9,
+in 67 minutes (peak 25.3 GB). One run passed, so the crash is avoided there, not shown to be gone.
+
+The ECO (``flow/acc_top/eco.tcl``, ``make top-eco``) reads the routed database with the final report's SPEF for each
+corner. On top-23 it read the sign-off run's figures exactly (setup -118.90 ps, hold -12.86 ps, 456 slew pins). On
+the extracted wires, the trunk taps' mean register arrivals at SS no longer matched: on top-23, 813 to 844 ps for
+the large taps but 776.6 ps at ``clktrunk_49_net`` (584 registers, ``u_return`` among them), whose output registers
+then lay 58 ps ahead of the port registers' mean in the sign-off run, and the worst setup path (bank 0 to
+``u_return/rsp_data[342]``) was captured there. The ECO adds BUFx12 buffers ahead of each tap more than 15.75 ps
+ahead of the registers' mean, before any repair. Repair-only trials on top-23 (``ECO_REPAIR_ONLY=1``, not routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-23, flow's reading on its SPEF
+     - setup WNS (ps), TNS (ns)
+     - hold (ps)
+     - slew pins
+   * - as routed
+     - -118.9, -31.5
+     - -12.9
+     - 456
+   * - taps balanced (3 buffers: 2 at ``clktrunk_49_net``, 1 at ``clktrunk_50_net``)
+     - -99.8, -18.0
+     - +9.9
+     - 456
+   * - repaired (1,681 new or resized cells)
+     - -15.3, -0.06
+     - +8.1
+     - not comparable: a split net keeps its old SPEF
+
+On top-25 (the flow's reading of its own routed SPEF): as routed, setup -98.7 ps, TNS -19.1 ns, hold -2.7 ps,
+1,327 slew pins; 5 balance buffers at taps 20.4 to 39.2 ps early (``clktrunk_37_net`` 2, ``clktrunk_49_net``,
+``clktrunk_50_net`` and ``clktrunk_38_net`` 1 each), after which hold read +8.8 ps and TNS -15.5 ns; then
+``repair_design`` to 0.30 ns (1,540 buffers in 1,028 nets), setup repair (489 cells resized, 347 of them by
+threshold) and hold repair (159 buffers): setup -15.2 ps, TNS -0.04 ns, hold +8.0 ps, 2,241 new or resized cells.
+Every signal wire is then routed again. The incremental global router's end step, with every net dirty, was still
+in its maze search after 33 minutes and was stopped; the ECO now routes the whole die globally again (646 s, 0 tracks
+over).
