@@ -451,6 +451,31 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - not read
      - not read
+   * - top-24
+     - acc_top
+     - 4
+     - on bank-13's final views (``make top-cts``); its route stage stopped on GRT-0183 inside the flow's
+       repair_design after global routing
+     - -73.3 placed, -68.1 after the tree
+     - -0.12 placed, -12.5 after the tree
+     - +29.5 after the tree
+     - 0 after 7 passes (then the crash)
+     - not run
+     - not read
+     - not read
+   * - top-25
+     - acc_top
+     - 4
+     - top-24's tree database routed at d9082c4 (repair_design after global routing on placement estimates), then
+       the top ECO of 914a15e (tap balance, slew, setup and hold repair, whole die routed again);
+       ``make top-views`` at HEAD finds every stage of both levels current; whole sign-off run with ``--record``: SIGNOFF FAIL, 27 pass, slack and electrical fail
+     - -3.5 after global routing; -98.7 routed (flow's SPEF), -15.2 after the ECO's repair; -77.5 at sign-off
+     - -19.1 routed (flow), -0.04 after the ECO's repair; -12.74 at sign-off
+     - +30.0 after global routing; -2.7 routed, +8.0 after the ECO's repair; -2.8 at sign-off (FF)
+     - 0 after 7 passes; 0 in the ECO's global routing
+     - 0 router violations after pass 9, and after pass 7 of the ECO's route; drc and routing passed at sign-off
+     - 70,797 standard cells after the ECO
+     - not read
 
 Records:
 

@@ -638,3 +638,15 @@ threshold) and hold repair (159 buffers): setup -15.2 ps, TNS -0.04 ns, hold +8.
 Every signal wire is then routed again. The incremental global router's end step, with every net dirty, was still
 in its maze search after 33 minutes and was stopped; the ECO now routes the whole die globally again (646 s, 0 tracks
 over).
+
+Top-25 after its ECO, whole sign-off run (``signoff run signoff/acc_top.toml -j 10 --record``, every stage of both
+levels current at 9ce1924): SIGNOFF FAIL, 27 checks pass, routing, drc (3,963 s), lvs, ir, clocks and levels among
+them. Against top-23's run: setup -77.5 ps at SS over 615 endpoints, 12.74 ns in all (top-23: -118.9 ps, 832,
+31.5 ns), worst from ``u_bank5/rsp_port[0]`` to ``u_return/rsp_data[229]``; output setup -2.2 ps at ``scan_out[34]``;
+hold -2.8 ps at FF at 2 endpoints, ``u_sched/gnt_read[4]`` into ``u_bank4`` (top-23: -12.9 ps at 25); port skew now
+within 47.15 ps. Slew over 0.32 ns at 730 pins at SS, worst 1.01 ns at ``u_ingest/queue_relay_index[80]``: the
+ECO's buffer there, a BUFx2 at (621.9, 74.1) um in the centre channel, drives 118 um north to its flop at (631.4,
+192.4) um. The ECO sized it on the layer table's estimate, and its own slew count after repair (975 pins) could not
+judge it, since a split net keeps its old SPEF. The ECO's figures after repair (setup -15.2 ps) were thus far from
+sign-off's (-77.5 ps). Flat timing (``make flat-timing``): setup -92.2 ps (func, slow), hold -6.8 ps at fast on the
+same ``gnt_read`` path through bank 4's input buffers.

@@ -9,13 +9,13 @@ the withdrawn 256x128 shape onto four 256x64 macros a bank.
 
 ![acc_top placed (run top-22): cells by unit around the eight banks, 1,217 x 227 um](runs/top22_placement_map.png)
 
-The design is not signed off. Since run top-23 the top routes clean: the banks' edge pins keep clear of the top's M7
-supply straps, which now stand alike over every bank, and the flow's detailed routing reaches 0 violations after
-pass 8 (runs/top_regions.rst). Top-23 stands on bank-12, whose pins moved for it; bank-12 misses its own sign-off by
-1.0 ps of setup and 3.2 ps of slew, and the bank's ECO since 682a702 (bank-13) passes every check of a whole sign-off
-run in a second work folder, but the top has not yet been rebuilt on it. The outline is the one frozen with the RTL
-(1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze). The RTL was frozen at commit 9f1cb1e; every later
-RTL change gives the report line that called for it.
+The design is not signed off at the top. `make` at HEAD builds bank-13 and top-25 on it, and both were built so
+(every stage of both levels current at 9ce1924). Bank-13 passes its recorded whole sign-off run (SIGNOFF PASS, 27
+checks). Top-25 routes clean, and its ECO stage (`flow/acc_top/eco.tcl`, since 0e868ec) balances the clock trunk's
+taps on the extracted wires and repairs slew, setup and hold on the routed database before routing it again; its
+recorded whole sign-off run ends SIGNOFF FAIL with 27 checks passed: setup, hold at FF and slew still fail (runs/top_regions.rst). The
+outline is the one frozen with the RTL (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze). The RTL was
+frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
 
 ## Targets and results
 
@@ -29,54 +29,56 @@ RTL change gives the report line that called for it.
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI at 6394d3a |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
 | Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30, 20 of 20 | CI at 6394d3a |
-| Bank sign-off | SIGNOFF PASS | bank-12: SIGNOFF FAIL, 25 checks pass, slack and electrical fail (setup -1.0 ps at one endpoint, slew 0.3232 ns at 14 pins against 0.32); bank-13 (ECO at 682a702, `make bank-views BANK_WORK=build/acc_bank13`): all 27 checks pass in a whole run of a copy of `signoff/acc_bank.toml` pointed at its folder, not yet recorded; earlier: SIGNOFF PASS, 27 checks | bank-10 rebuilt by `make bank-views` (LEF and Liberty identical to bank-10's), `signoff run signoff/acc_bank.toml --record` at e2f8880; bank-11 (rebuilt on a new machine) the same at 3ec235d |
-| Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-12: setup -1.0 ps, hold +6.6 ps; bank-13: setup +15.7 ps, hold +6.5 ps (bank-10: +15.0, +6.3) | bank-12, `signoff run signoff/acc_bank.toml -j 6 --record` at 3333e72; bank-13, the copy run at c815d82 |
+| Bank sign-off | SIGNOFF PASS | bank-13: SIGNOFF PASS, 27 checks (bank-12: SIGNOFF FAIL, setup -1.0 ps at one endpoint, slew 0.3232 ns at 14 pins) | bank-13, `signoff run signoff/acc_bank.toml -j 6 --record` with `make bank-views` current at d9082c4; bank-12 the same at 3333e72 |
+| Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-13: setup +15.7 ps, hold +6.5 ps (bank-12: -1.0, +6.6) | bank-13, recorded sign-off run at d9082c4 |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
 | Bank DRC, LVS | no class of error beyond a stock block's | passed (no LVS deck for ASAP7: metal traced to pins) | bank-10, sign-off run |
-| Bank utilization | 52% | 52.0% routed (bank-12; bank-10: 51.9%), at the frozen outline 140.8 x 137.2 um | bank-12, `make bank-utilization` |
-| Vt mix, bank | SLVT at most 35% of cells | 7.13% of 42,865 cells in the routed bank | bank-12, `make vt-mix` |
-| Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-10, `make scan-sim-bank` |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels | bank-12, top-23, `make check-withdrawn-final` |
+| Bank utilization | 52% | 52.0% routed, at the frozen outline 140.8 x 137.2 um | bank-13, `make bank-utilization` |
+| Vt mix, bank | SLVT at most 35% of cells | 7.13% of the routed bank's cells | bank-13, `make vt-mix` |
+| Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-13, `make scan-sim-bank` |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels | bank-13, top-25, `make check-withdrawn-final` |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
-| Top timing at placement, slow corner | WNS no worse than -47 ps | top-23: -63.1 ps, TNS -0.32 ns (missed; top-22: -23.4 ps, -0.18 ns); -14.5 ps, TNS -0.07 ns (top-17); -23.1 ps, TNS -0.06 ns (top-14); both with the project's wire estimate from top-11's routed layers | top-17 at d8cf7e0, top-14 at e2f8880, `runs/top14_run.sh` with each run's work folder (runs/top_regions.rst) |
-| Top setup and hold after the clock tree | no negative slack | top-23: setup -89.7 ps, TNS -18.5 ns, hold +29.8 ps; after global routing and its repair -17.1 ps over 35 endpoints (top-22: -96.1 ps after the tree, -14.8 ps over 8 endpoints after global routing) | top-23, `make top-cts` at 3333e72 with clock_leaves.tcl of 6dfea7d, `make top-route` at 9a97170 |
-| Top clock skew over core registers and bank flops | balanced | 91.9 ps at the slow corner, 66.4 ps at the fast (the registers alone 62.3 and 43.4 ps; bank-12's own flops span 192.6 to 254.7 ps at SS); bank clock pins within 6.6 ps; worst clock slew 70.4 ps at SS (top-22: 62.6, 52.0 ps) | top-23, clock report |
-| Top routing | no overflow, no router violation | global routing: 0 tracks over after 12 passes; detailed routing: 0 violations after pass 8 (40,157 after pass 0); top-22 stayed near 490 at the banks' edge pins | top-23, `make top-route` at 9a97170 |
+| Top timing at placement, slow corner | WNS no worse than -47 ps | top-24/25: -73.3 ps, TNS -0.12 ns (missed; top-23: -63.1 ps; top-17: -14.5 ps, top-14: -23.1 ps on earlier floorplans); with the project's wire estimate from top-11's routed layers | top-24, `make top-place`, current at 9ce1924 (runs/top_regions.rst) |
+| Top setup and hold after the clock tree | no negative slack | top-24/25: setup -68.1 ps, TNS -12.5 ns, hold +29.5 ps; after global routing and its repair -3.5 ps at 2 endpoints, hold +30.0 ps (top-23: -89.7 ps after the tree, -17.1 ps after global routing) | top-24, `make top-cts`; top-25, `make top-route` at d9082c4 |
+| Top clock skew over core registers and bank flops | balanced | after the tree: 94.1 ps at the slow corner, 69.4 ps at the fast (the registers alone 75.3 and 52.3 ps); bank clock pins within 3.5 ps; worst clock slew 57.5 ps at SS; on the routed wires the ECO added 5 buffers ahead of trunk taps 20.4 to 39.2 ps early, and sign-off's port skew and clock slew pass | top-24 clock report; top-25 ECO and sign-off run |
+| Top routing | no overflow, no router violation | global routing 0 tracks over after 7 passes; detailed routing 0 violations after pass 9 (41,218 after pass 0), and 0 after pass 7 of the ECO's routing | top-25, `make top-route` at d9082c4 and `make top-eco` at 914a15e |
 | Placed cells | about 24,000 a bank, 18,000 at the top, 210,000 in all | 42,819 a routed bank, 75,476 at the top after the tree, about 418,000 in all | bank-10, top-11 |
-| Vt mix, top | SLVT at most 35% of cells | 22.77% of 69,453 cells in the routed top (top-22: 23.35%) | top-23, `make vt-mix` |
-| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the routed top's netlist with the bank's ECO netlist | top-23 and bank-12, `make scan-sim-top` |
-| Top sign-off | SIGNOFF PASS | top-23: SIGNOFF FAIL, 25 checks pass, routing (0 router violations) and drc now among them with ir, lvs and the clock slew; fails slack (setup -118.9 ps over 832 endpoints at SS, hold -12.9 ps at FF on 25 scan inputs in u_free_queue), electrical (456 slew pins at SS, worst 0.563 ns in u_ingest), clocks (port skew 58.3 ps against 47.15) and levels (bank-12's own run fails); top-22: SIGNOFF FAIL, 22 pass | top-23, whole run with `--record`, started at c815d82 |
-| Flat timing across the hierarchy | no negative slack | top-23: fails 3 of 4 sessions, setup -183.9 ps (func, slow), hold -19.4 ps (func and shift, fast); top-22: setup -110.8 ps, hold -8.1 ps; ports timed from the mean clock arrival as sign-off times them; every driver with a load annotated | top-23 with bank-12, `make flat-timing` at c815d82 |
+| Vt mix, top | SLVT at most 35% of cells | 21.64% of 70,797 cells in the top after its ECO (top-23: 22.77%) | top-25, `make vt-mix` |
+| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the top's ECO netlist with the bank's ECO netlist | top-25 and bank-13, `make scan-sim-top` |
+| Top sign-off | SIGNOFF PASS | top-25: SIGNOFF FAIL, 27 checks pass (clocks and levels now among them, with routing, drc, lvs and ir); fails slack (setup -77.5 ps over 615 endpoints at SS, output setup -2.2 ps at scan_out[34], hold -2.8 ps at FF at 2 endpoints) and electrical (730 slew pins at SS, worst 1.01 ns in u_ingest); top-23: SIGNOFF FAIL, 25 pass (setup -118.9 ps, hold -12.9 ps, 456 slew pins, port skew 58.3 ps) | top-25, whole run with `--record`, every stage current at 9ce1924 |
+| Flat timing across the hierarchy | no negative slack | top-25: fails 3 of 4 sessions, setup -92.2 ps (func, slow), hold -6.8 ps (func and shift, fast: u_sched/gnt_read[4] into bank 4); top-23: setup -183.9 ps, hold -19.4 ps; ports timed from the mean clock arrival as sign-off times them; every driver with a load annotated | top-25 with bank-13, `make flat-timing` at 9ce1924 |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
 
 ## Status
 
-- acc_bank: bank-12 (edge pins clear of the top's M7 straps) fails its recorded sign-off run by 1.0 ps of setup at one
-  endpoint and 3.2 ps of slew at 14 pins (`signoff/pending`, row bank_signoff). The bank's ECO since 682a702 splits
-  slow nets from 0.30 ns and repairs setup to 5 ps; built from it in a second work folder, bank-13 passes all 27
-  checks in a whole run of a copy of the configuration pointed there (setup +15.7 ps, hold +6.5 ps). Its own recorded
-  run of `signoff/acc_bank.toml` is still to be made, once build/acc_bank holds it.
-- acc_top: top-23, on bank-12, routes clean (0 router violations after pass 8; top-22 stayed near 490). The banks'
-  edge pins keep clear of the top's M7 straps, whose pitch now divides the banks' step, and a floorplan check
-  (`flow/acc_top/pin_straps.tcl`, `make pin-straps`, seen to fail by `make pin-straps-fails`) holds them so. The M9
-  straps are twice as dense, and the sign-off IR drop now passes. Clock leaves that ran long or stood far from their
-  flops are split or moved after the tree, and the register block's clock slew now passes. Setup (-118.9 ps at
-  sign-off), hold at FF (-12.9 ps), slew (456 pins), port skew (58.3 ps) and the placement target (-63.1 ps) are
-  open. Its whole sign-off run ends SIGNOFF FAIL with 25 checks passed, routing and drc among them. Causes and figures are in `runs/top_regions.rst`.
-- A top on bank-13 (top-24, second work folder) stopped in the repair after global routing on GRT-0183, a crash of
-  the incremental router that top-23's second attempt escaped (`signoff/pending`, row top_grt_crash). A clean
-  checkout's `make` builds bank-13 and a top on it, which no run has yet completed.
-- Own checks on top-23 and bank-12: scan shift 37 of 37 chains, Vt mix 22.77% at the top and 7.13% in the bank,
-  withdrawn shape absent, bank pins clear of the straps, bank utilization 52.0% pass; flat timing fails 3 of 4 sessions.
-- CI (`.ci/run` on a fresh clone of c52cb19, empty HOME): 8 of 8 steps passed in 2,108 s.
+- acc_bank: bank-13 (bank-12's edge pins, the ECO of 682a702: slow nets split from 0.30 ns, setup repaired to 5 ps)
+  passes its recorded whole sign-off run, `signoff run signoff/acc_bank.toml -j 6 --record` with `make bank-views`
+  current at d9082c4: SIGNOFF PASS, 27 checks, setup +15.7 ps, hold +6.5 ps.
+- acc_top: top-25 on bank-13. The repair after global routing now runs repair_design on placement estimates and
+  routes its buffers after legalization, since the flow's own step crashed on GRT-0183 (an OpenROAD global router
+  fault) in three of five runs; top-25 passed it once (`signoff/pending`, row top_grt_crash). Detailed routing is clean
+  after pass 9. The top ECO (`make top-eco`) then read setup -98.7 ps, hold -2.7 ps and 1,327 slew pins on the
+  flow's SPEF, added 5 buffers ahead of early trunk taps (hold then +8.8 ps), inserted 1,540 slew buffers and 159
+  hold buffers and resized 489 cells, and routed the whole die again, clean after pass 7. Its recorded whole sign-off
+  run (`signoff run signoff/acc_top.toml -j 10 --record`) ends SIGNOFF FAIL with 27 checks passed, routing, drc, lvs,
+  ir, clocks and levels among them: setup -77.5 ps at SS over 615 endpoints (bank 5 to u_return), output setup
+  -2.2 ps at scan_out[34], hold -2.8 ps at FF at 2 endpoints (u_sched into bank 4), slew over 0.32 ns at 730 pins. The clocks check (port skew) now passes. The slew misses grew: the ECO's buffers were sized on the
+  layer table's wire estimate, and some drive over 100 um of the congested centre channel (u_ingest's
+  queue_relay_index[80]: a BUFx2 at (621.9, 74.1) um to its flop at (631.4, 192.4) um, 1.01 ns at SS). The placement
+  target (-47 ps) is missed at -73.3 ps.
+- Own checks on top-25 and bank-13 (`make -k own-checks`): scan shift 4 of 4 and 37 of 37 chains, Vt mix 21.64% at
+  the top and 7.13% in the bank, withdrawn shape absent, bank utilization 52.0%, bank pins clear of the straps (nearest
+  wire edge 0.128 um) pass; flat timing fails 3 of 4 sessions (setup -92.2 ps func slow, hold -6.8 ps fast).
+- CI (`.ci/run` on a fresh clone of 9ce1924, empty HOME, run at low priority beside the top's sign-off run): 8 of 8
+  steps passed in 2,359 s.
 
 ## Using it
 
 ```
 make ci          # the test command: bench, mutants, coverage, model tests, bank flow through placement, early sign-off, checks
-make             # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (the top's detailed routing has not converged: see Status)
+make             # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (the top after its ECO)
 make model       # Murphi models of the slot protocol (outside CI, about six minutes)
 make bench       # the twelve testbench runs in Verilator
 make signoff     # every level to GDS, ECO included, then signoff and the project's own checks (hours)
@@ -99,7 +101,7 @@ bank, 1.5% at the top); the project has no IR script of its own, since that woul
 - `tb/`: the top-level testbench and the four-state check; `tb/models/` holds the SRAM and clock-gate models.
 - `model/`: the Python reference model and the Murphi models. `tests/cases/` holds the vectors that the model writes.
 - `flow/`: constraints by mode and the ORFS configuration and hooks of each level; `flow/common/` has the scan swap
-  and stitch, `flow/acc_bank/eco.tcl` the bank's ECO.
+  and stitch, `flow/acc_bank/eco.tcl` and `flow/acc_top/eco.tcl` the levels' ECOs.
 - `scripts/`: the kit set-up script and the project's own checks.
 - `signoff/`: the sign-off configuration of each level, the specification's limits and the pending list.
-- `runs/`: the table of runs, the routed top's picture from the flow's final report (`acc_top_routed.png`, top-23), a record of each run that decided something, and the recorded sign-off figures.
+- `runs/`: the table of runs, the routed top's picture from the flow's final report (`acc_top_routed.png`, top-25 after its ECO), a record of each run that decided something, and the recorded sign-off figures.
