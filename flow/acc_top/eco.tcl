@@ -1,8 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Every signal wire is routed again after the repair. Routing only the touched nets stalled at 1,745 violations
-# between new and kept wires on top-27 (runs/top27_eco_touched_nets.patch), so the untouched nets' new detours are
-# left to round 2, which repairs on round 1's extraction.
+# Every signal wire is routed again after the repair, since routing only the touched nets stalled at 1,745
+# violations between new and kept wires on top-27 (runs/top27_eco_touched_nets.patch). Only the touched nets take the
+# new global route's guides. The others keep the guides that they were routed and extracted on, because with new
+# guides everywhere top-27's first round went from -84.0 to -147.6 ps on nets that the repair had not touched.
 
 # DESIGN AND PARASITICS
 source $::env(PLATFORM_TCL)
@@ -59,8 +60,27 @@ if {$round > 1 && $clean} {
 # ECO SETUP
 remove_fillers
 set masters_before [dict create]
+set locations_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
+
+# Pins of each net, to find the nets that the repair rewires (pin swaps and split nets included).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 source $::env(FASTROUTE_TCL)
 
@@ -261,6 +281,44 @@ check_placement -verbose
 global_connect
 
 # ROUTING
+# Touched nets: those of new, resized or moved cells, and every net whose pin list changed.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [dict get $locations_before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+# Guides of the untouched nets, in the order that the database lists them.
+set kept_guides [dict create]
+set kept_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides] == 0} continue
+  dict set kept_guides [$net getName] $guides
+  incr kept_count [llength $guides]
+}
+
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -270,7 +328,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: $destroyed nets to route again"
+puts "eco: $destroyed nets to route again, [dict size $touched] of them touched"
 
 # The whole die is globally routed again, since on top-25 the incremental router's end step had not finished after
 # 30 minutes where a full run took 11.
@@ -279,6 +337,27 @@ if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
   lappend grt_args -resistance_aware
 }
 log_cmd global_route {*}$grt_args
+
+# Back to the kept guides. The database lists a net's guides newest first, hence the reversed order.
+set tech [[ord::get_db] getTech]
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  $net clearGuides
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+    set box [odb::Rect eco_guide_box $x0 $y0 $x1 $y1]
+    set new_guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+    if {$jumper} {
+      $new_guide setIsJumper 1
+    }
+    if {$to_term} {
+      $new_guide setIsConnectedToTerm 1
+    }
+  }
+}
+puts "eco: [dict size $kept_guides] untouched nets keep their $kept_count guides"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
