@@ -182,6 +182,52 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 
 eco_report repaired
 
+# NETS ACROSS THE BANK ROW
+# A net between the strips south and north of the banks spans at least 137 um with no room for a repeater, and
+# the global router sends most such nets down a channel on M3 or M5. On top-27's first round 234 of 319 were
+# driven by a BUFx2, with 0.8 to 1.2 ns edges at the far end. Every buffer that drives one becomes a BUFx16f.
+set strong_buffer BUFx16f_ASAP7_75t_R
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set bank_bottoms {}
+set bank_tops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acc_bank"} {
+    lappend bank_bottoms [expr {[[$inst getBBox] yMin] / $dbu}]
+    lappend bank_tops [expr {[[$inst getBBox] yMax] / $dbu}]
+  }
+}
+set strip_south [tcl::mathfunc::min {*}$bank_bottoms]
+set strip_north [tcl::mathfunc::max {*}$bank_tops]
+set sized 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set south 0
+  set north 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set y [expr {[lindex [$inst getLocation] 1] / $dbu}]
+    if {$y < $strip_south} {
+      incr south
+    }
+    if {$y > $strip_north} {
+      incr north
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    }
+  }
+  if {$south == 0 || $north == 0 || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master] && $master ne $strong_buffer} {
+    replace_cell [get_cells [$driver getName]] $strong_buffer
+    incr sized
+  }
+}
+puts "eco: $sized drivers of nets across the bank row sized to $strong_buffer"
+eco_report sized
+
 # LEGALIZE NEW CELLS
 set changed_insts {}
 set locked_insts {}
@@ -339,6 +385,11 @@ if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
 log_cmd global_route {*}$grt_args
 
 # Back to the kept guides. The database lists a net's guides newest first, hence the reversed order.
+# ECO_NEW_GUIDES=1 leaves every net on the new global route, for trials.
+if {[env_var_equals ECO_NEW_GUIDES 1]} {
+  set kept_guides [dict create]
+  set kept_count 0
+}
 set tech [[ord::get_db] getTech]
 dict for {name guides} $kept_guides {
   set net [$block findNet $name]
