@@ -549,6 +549,31 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - not read
      - not read
+   * - top-27 ECO, kept guides
+     - acc_top
+     - 4
+     - ``make top-eco`` on top-27 at e892efc, every wire routed again, untouched nets on their own guides; round 1
+       routed and extracted, round 2 stopped in its detailed routing (44,733 violations after pass 0) to free the
+       machine for the sizing trial
+     - -42.8 by the repair's estimates, -138.5 extracted after round 1
+     - -0.70 by the estimates, -7.49 extracted after round 1
+     - -23.7 at FF after round 1 (29 endpoints)
+     - 0
+     - 0 after pass 30 (43,010 after pass 0)
+     - 3,326 new or resized cells
+     - not read
+   * - top-27 crossers, global route
+     - acc_top
+     - 4
+     - ``runs/top27_crosser_grt.tcl`` at e892efc on round 1's repaired placement: global routing as the ECO's, then
+       with M3 and M5 closed in the channels; not routed
+     - -70.4 and -82.6 (global-route parasitics)
+     - -1.65 and -1.83
+     - not read
+     - 0 and 0
+     - not run
+     - as round 1
+     - not read
 
 Records:
 
@@ -565,7 +590,8 @@ Records:
   clock trunk and its tap balance.
 
 - ``top_closure.rst``: top-25's failing classes, the wire estimates against the extraction, top-26a, top-26 and
-  top-27, the hold into the banks, the ECO in rounds, the third allocator search (top-30) and the buffer-ready class.
+  top-27, the hold into the banks, the ECO in rounds, the third allocator search (top-30), the buffer-ready class and
+  the nets across the bank row.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
@@ -596,6 +622,9 @@ the commit that added it:
      - ``top_regions.rst``
    * - ``top30_alloc_search.patch``
      - applied to ff155e1 in a separate worktree
+     - ``top_closure.rst``
+   * - ``top27_crosser_probe.tcl`` and ``top27_crosser_grt.tcl``
+     - e892efc, with the database and SPEF paths given by environment
      - ``top_closure.rst``
    * - ``top27_eco_touched_nets.patch``
      - applied as fb76675 and c02c6ff, reverted by 868f2ab

@@ -593,3 +593,166 @@ To see what round 2 can recover, we ran its repair alone on round 1's routed and
 
 These figures are the repair's own, with the new wires estimated, so only a routed and extracted round 2 will tell
 what it leaves. The slew count of the repaired line is against round 2's 300 ps.
+
+Top-27 ECO, untouched nets on their own guides
+----------------------------------------------
+
+Round 1 had lost 63.6 ps by routing every net on a new global route, so e892efc keeps the routed database's guides for
+every net that the repair did not touch. All signal wires are still destroyed, which avoids the stall against kept
+wires. The whole die is globally routed again (558 s, 0 overflow), and then the 63,550 untouched nets get their old
+698,150 guides back, so only the 5,543 touched nets take the new ones. ``make top-eco`` ran at e892efc (14 threads)
+and reproduced the repair exactly:
+
+.. code-block:: text
+
+   eco: round 1 repaired: setup -42.8 ps, tns -701.1 ps, hold 8.1 ps, 1567 slew, 0 capacitance violations
+   eco: 3326 new or resized cells
+   eco: 66139 nets to route again, 5543 of them touched
+   eco: 63550 untouched nets keep their 698150 guides
+   eco: round 1 extracted: setup -138.5 ps, tns -7477.3 ps, hold -23.7 ps, 2031 slew, 0 capacitance violations
+
+Detailed routing converged slowly, at 43,010 / 10,506 / 8,850 / 1,557 / 830 / 749 / 664 / 595 / 480 / 424 / 302 /
+163 / 77 violations, then 40 to 1 from pass 14 to pass 29, and 0 after pass 30 (2 h 46 min for the round, against
+about 85 minutes with new guides everywhere). Pass 5's report put 564 of its 749 violations in a 10 x 10 um area north
+of the channel between ``u_bank4`` and ``u_bank5`` (x 760 to 770 um, y 190 to 200 um) and 179 at x 470 um. The first
+area holds 47 new ``BUFx2`` long-wire buffers in one row. The new guides of their nets were routed against the other
+nets' new routes, while those nets went back to their old guides, so the two sets overlap there. The last violation
+was an M3 spacing to VSS at (470.7, 195.5) um, which held from pass 21 to pass 29.
+
+One corner loaded at a time, as sign-off reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-27 routed
+     - round 1, new guides (ff155e1)
+     - round 1, kept guides (e892efc)
+   * - setup at SS (ps), TNS (ns), failing endpoints
+     - -84.0, -8.62, 311
+     - -147.6, -9.69, 280
+     - -138.5, -7.49, 214
+   * - hold at FF (ps), failing endpoints
+     - -21.6, 274
+     - -4.4, 4
+     - -23.7, 29
+   * - slew misses at SS, FF
+     - 1,369, 911
+     - 823, 535
+     - 828, 556
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class after round 1, kept guides
+     - Endpoints
+     - Worst (ps)
+   * - other (``u_free_queue/in_head_tag[2]`` into ``u_ingest/port_relay_tag[2]``)
+     - 13
+     - -138.5
+   * - bank buffer ready into the ingest
+     - 47
+     - -92.1
+   * - bank to allocator
+     - 77
+     - -71.5
+   * - register block (``u_regs/free_relay``)
+     - 1
+     - -63.5
+   * - bank return into ``u_return``
+     - 3
+     - -49.0
+   * - ingest bus
+     - 33
+     - -46.9
+   * - scheduler to free queue
+     - 39
+     - -42.9
+   * - into the banks
+     - 1
+     - -16.8
+
+The kept guides brought the buffer-ready class back from -130.9 to -92.1 ps and TNS from -9.69 to -7.49 ns, but the
+worst path stayed where it was. The hold misses at FF are register to register inside ``u_free_queue``, ``u_sched``
+and ``u_return`` (``entry_counts[240]`` into ``entry_counts[241]``, -23.7 ps). New guides on the untouched nets are
+therefore not what the round loses. The cause is in the nets that cross the bank row (next section).
+
+Nets across the bank row
+------------------------
+
+The banks fill the die from y = 53.6 to 190.7 um, so a net from the south strip (free queue, scheduler, return) to the
+north strip (ingest, register block) spans at least 137 um with no place for a repeater, since the channels stay free
+of cells. Round 1's routed database has 319 such signal nets, 234 of them driven by a ``BUFx2``, and their routes
+run on the resistive vertical layers M3 and M5 as often as on M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net into
+     - Driver
+     - Span (um)
+     - Routed (um)
+     - By layer (um)
+   * - ``u_ingest/port_relay_tag[2]``
+     - ``wire28828`` (``BUFx2``)
+     - 152
+     - 306.8
+     - M3 180.3, M6 55.7, M2 26.9, M5 23.6, M4 20.4
+   * - ``u_ingest/queue_relay_index[0]``
+     - ``wire29661`` (``BUFx2``)
+     - 151
+     - 303.8
+     - M5 190.2, M6 43.2, M4 34.9, M3 19.1, M2 16.5
+   * - ``u_ingest/port_relay_tag[12]``
+     - ``wire28773`` (``BUFx2``)
+     - 164
+     - 246.3
+     - M7 138.8, M2 59.3, M4 22.1, M3 21.6
+   * - ``u_ingest/port_relay_tag[21]``
+     - ``wire25693`` (``BUFx16f``)
+     - 146
+     - 188.4
+     - M3 147.0, M2 41.3
+
+M3 has 36 ohm/um in the platform's table and M7 12.5, so 180 um of M3 behind a ``BUFx2`` gives the 0.8 to 1.2 ns
+edges at the relay registers' D pins (``queue_relay_index[21]`` 1,247 ps at SS in the round's own report), far
+above what the repair's wire estimates gave. The same registers carried the worst slews of top-25's sign-off run
+(``queue_relay_index[80]``, 1.01 ns).
+
+To size the driver's share, ``runs/top27_crosser_probe.tcl`` (run at e892efc on round 1's database and SPEF, not
+legalized or routed) swapped every buffer that drives a crossing net for ``BUFx16f`` on the same wires:
+
+.. code-block:: text
+
+   probe extracted: setup -138.5 ps, tns -7489.5 ps, hold -23.7 ps, 828 slew
+   probe: 269 crosser drivers sized to BUFx16f
+   probe upsized: setup -92.1 ps, tns -7188.8 ps, hold -23.7 ps, 663 slew
+
+The drivers account for 46 ps of the worst path and 165 slew pins. The rest is the wire itself, so the next step
+is at the route: crossing nets need a strong driver at the strip's edge and their vertical run on M7. The stage does
+neither yet.
+
+The global router chooses the channels itself. ``runs/top27_crosser_grt.tcl`` (at e892efc, on round 1's repaired
+placement written by ``ECO_ROUND=1 ECO_REPAIR_ONLY=1``, outside the stamps) routed the die globally as the ECO does,
+and then again with M3 and M5 in the seven channels derated to 5% of their tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Crossers with an M3 or M5 run over 60 um
+     - Crossers' guides on M3, M5, M6, M7 (um)
+     - Setup, TNS, slew misses (global-route parasitics)
+   * - as the ECO routes (717 s)
+     - 286 of 319
+     - 26,694, 20,544, 6,164, 5,242
+     - -70.4 ps, -1.65 ns, 944
+   * - channels closed to M3 and M5 (869 s)
+     - 45 of 319
+     - 9,302, 6,554, 33,754, 39,803
+     - -82.6 ps, -1.83 ns, 1,186
+
+M7 carries 1.6% of its derated resources in the ECO's own route, so the crossers do not lack tracks over the banks,
+yet the router sends 286 of them down a channel. Closed channels moved them onto M7, but with long M6 runs along the
+strips, and the estimate got worse, so the channels stay as they are. This is the first attempt at the crossing
+nets. The next is at their drivers, which the sizing probe above puts at 46 ps of the worst path.
