@@ -182,51 +182,6 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 
 eco_report repaired
 
-# NETS ACROSS THE BANK ROW
-# A net between the strips south and north of the banks spans at least 137 um with no room for a repeater, and
-# the global router sends most such nets down a channel on M3 or M5. On top-27's first round 234 of 319 were
-# driven by a BUFx2, with 0.8 to 1.2 ns edges at the far end. Every buffer that drives one becomes a BUFx16f.
-set strong_buffer BUFx16f_ASAP7_75t_R
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set bank_bottoms {}
-set bank_tops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "acc_bank"} {
-    lappend bank_bottoms [expr {[[$inst getBBox] yMin] / $dbu}]
-    lappend bank_tops [expr {[[$inst getBBox] yMax] / $dbu}]
-  }
-}
-set strip_south [tcl::mathfunc::min {*}$bank_bottoms]
-set strip_north [tcl::mathfunc::max {*}$bank_tops]
-set sized 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  set south 0
-  set north 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    set y [expr {[lindex [$inst getLocation] 1] / $dbu}]
-    if {$y < $strip_south} {
-      incr south
-    }
-    if {$y > $strip_north} {
-      incr north
-    }
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    }
-  }
-  if {$south == 0 || $north == 0 || $driver eq ""} continue
-  set master [[$driver getMaster] getName]
-  if {[string match BUF* $master] && $master ne $strong_buffer} {
-    replace_cell [get_cells [$driver getName]] $strong_buffer
-    incr sized
-  }
-}
-puts "eco: $sized drivers of nets across the bank row sized to $strong_buffer"
-eco_report sized
 
 # LEGALIZE NEW CELLS
 set changed_insts {}
@@ -314,6 +269,74 @@ if {$in_channels > 0} {
   error "eco: $in_channels new or resized signal cells in the channels"
 }
 check_placement -verbose
+
+# NETS ACROSS THE BANK ROW
+# A net between the strips south and north of the banks spans at least 137 um with no room for a repeater, and
+# the global router sends most such nets down a channel on M3 or M5. On top-27's first round 234 of 319 were
+# driven by a BUFx2, with 0.8 to 1.2 ns edges at the far end. Every buffer that drives one becomes a BUFx16f. This
+# follows legalization, because a repeater that the repair puts over a bank only crosses once moved to a strip.
+set strong_buffer BUFx16f_ASAP7_75t_R
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set bank_bottoms {}
+set bank_tops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acc_bank"} {
+    lappend bank_bottoms [expr {[[$inst getBBox] yMin] / $dbu}]
+    lappend bank_tops [expr {[[$inst getBBox] yMax] / $dbu}]
+  }
+}
+set strip_south [tcl::mathfunc::min {*}$bank_bottoms]
+set strip_north [tcl::mathfunc::max {*}$bank_tops]
+set sized_insts {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set south 0
+  set north 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set y [expr {[lindex [$inst getLocation] 1] / $dbu}]
+    if {$y < $strip_south} {
+      incr south
+    }
+    if {$y > $strip_north} {
+      incr north
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    }
+  }
+  if {$south == 0 || $north == 0 || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master] && $master ne $strong_buffer} {
+    replace_cell [get_cells [$driver getName]] $strong_buffer
+    lappend sized_insts $driver
+  }
+}
+puts "eco: [llength $sized_insts] drivers of nets across the bank row sized to $strong_buffer"
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set channel_blockages [lmap channel $channels { odb::dbBlockage_create $block {*}$channel }]
+detailed_placement
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set in_channels [llength [lmap inst $sized_insts { if {![in_channel $inst]} continue; set inst }]]
+if {$in_channels > 0} {
+  error "eco: $in_channels sized drivers in the channels"
+}
+check_placement -verbose
+eco_report sized
 
 if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) == 1} {
   # A trial of the repair alone: the database is written unrouted, under a name that no later step reads.
