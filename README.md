@@ -80,14 +80,22 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
     `place_base`, -77.6 ps), made the map update late: top-28's placement stood at -405 ps in its repair. It is
     reverted (5ff281c), and the class stays open.
   - The bench is shorter (32.2 s at a load of 16.6, limit 40 s), `acc_top` asserts the dropped-run bits that the
-    mode constraints hold at 0, and CI runs its steps side by side (768 s on a fresh clone, against 2,359 s).
+    mode constraints hold at 0, and CI runs its steps side by side (784 s on a clone of ce77ef7 with an empty HOME
+    and the system PATH, against 2,359 s).
 - Top-26 (c6d43c8's RTL) was routed for these figures. Top-27 (551014b's netlist, which HEAD also synthesizes) is
   routed at HEAD, clean after pass 9 (runs/top_closure.rst, section Top-27 routed).
 - Top-27's ECO at ff155e1 (runs/top_closure.rst, sections Top-27 ECO): round 1 took hold at FF from -21.6 to
-  -4.4 ps and slew pins at SS from 1,369 to 823, with 3,326 new or resized cells. Every wire was routed again, and
-  nets that the repair had not touched came back longer, so setup went from -84.0 to -147.6 ps on its extraction.
-  Round 2 stopped on a duplicate buffer name (fixed in 868f2ab, not yet run). Routing only the touched nets
-  (fb76675, c02c6ff) stalled at 1,745 violations between new and kept wires and was reverted.
+  -4.4 ps and slew pins at SS from 1,369 to 823, with 3,326 new or resized cells, but setup went from -84.0 to
+  -147.6 ps on its extraction. Routing only the touched nets (fb76675, c02c6ff) stalled at 1,745 violations between
+  new and kept wires and was reverted.
+- At e892efc the untouched nets keep their own guides through the ECO's full route. Round 1 then gave -138.5 ps,
+  TNS -7.49 ns (from -9.69) and hold -23.7 ps at FF, and took 30 router passes (2 h 46 min for the round). Round 2
+  was stopped in its routing.
+- The worst class after every ECO round is the 319 nets across the bank row, from the south strip to the north
+  one (runs/top_closure.rst, section Nets across the bank row). The global router sends 286 of them down a channel
+  on M3 or M5, and 234 were driven by a `BUFx2`, with 0.8 to 1.2 ns edges at the far end. Sizing their drivers to
+  `BUFx16f` took round 1's database from -138.5 to -92.1 ps on the same wires, and the ECO does so since dcc5adb.
+  Closing the channels to M3 and M5 at global routing made the estimate worse (-82.6 against -70.4 ps).
 - Third allocator search (top-30, never on main): placement repair started at -1,149 ps against -434.7 ps, because
   one choice bit made from `place_base` crosses the allocator region to all 128 map bits, the cause shared by the
   three forms. The buffer-ready class rests on the bank's 460.5 ps from clock to `buf_ready` and 560 um of wire; the
