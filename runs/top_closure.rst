@@ -752,7 +752,7 @@ and then again with M3 and M5 in the seven channels derated to 5% of their track
      - 9,302, 6,554, 33,754, 39,803
      - -82.6 ps, -1.83 ns, 1,186
 
-M7 carries 1.6% of its derated resources in the ECO's own route, so the crossers do not lack tracks over the banks,
-yet the router sends 286 of them down a channel. Closed channels moved them onto M7, but with long M6 runs along the
+M7 carries 1.6% of its derated resources over the whole die in the ECO's own global route, so it is far from full,
+yet the router sends 286 crossers down a channel. We have not read its capacity over the banks gcell by gcell. Closed channels moved them onto M7, but with long M6 runs along the
 strips, and the estimate got worse, so the channels stay as they are. This is the first attempt at the crossing
 nets. The next is at their drivers, which the sizing probe above puts at 46 ps of the worst path.
