@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Every signal wire is routed again after the repair, since routing only the touched nets stalled at 1,745
-# violations between new and kept wires on top-27 (runs/top27_eco_touched_nets.patch). Only the touched nets take the
-# new global route's guides. The others keep the guides that they were routed and extracted on, because with new
-# guides everywhere top-27's first round went from -84.0 to -147.6 ps on nets that the repair had not touched.
+# Every signal wire is routed again after the repair, on a new global route, since routing only the touched nets
+# stalled at 1,745 violations between new and kept wires on top-27 (runs/top27_eco_touched_nets.patch).
+# ECO_KEEP_GUIDES=1 gives the untouched nets their old guides back. On top-27's first round that took 30 router
+# passes and gained 9 ps, while sizing the drivers of the nets across the bank row gained 60 (runs/top_closure.rst).
 
 # DESIGN AND PARASITICS
 source $::env(PLATFORM_TCL)
@@ -408,8 +408,7 @@ if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
 log_cmd global_route {*}$grt_args
 
 # Back to the kept guides. The database lists a net's guides newest first, hence the reversed order.
-# ECO_NEW_GUIDES=1 leaves every net on the new global route, for trials.
-if {[env_var_equals ECO_NEW_GUIDES 1]} {
+if {![env_var_equals ECO_KEEP_GUIDES 1]} {
   set kept_guides [dict create]
   set kept_count 0
 }
