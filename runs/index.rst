@@ -574,6 +574,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not run
      - as round 1
      - not read
+   * - top-27 ECO, crossing drivers sized
+     - acc_top
+     - 4
+     - round 1 of flow/acc_top/eco.tcl at dcc5adb outside the stamps (``FLOW_VARIANT=eco_trial``, ``ECO_NEW_GUIDES=1``),
+       routed and extracted; 269 drivers of nets across the bank row sized to ``BUFx16f``
+     - -42.8 by the repair's estimates, -87.4 extracted (flow's extraction, SS alone)
+     - -0.70 by the estimates, -5.62 extracted
+     - +1.7 at FF (0 endpoints)
+     - 0
+     - 0 after pass 7 (38,985 after pass 0)
+     - 3,326 new or resized cells and 269 sized drivers
+     - not read
 
 Records:
 

@@ -752,7 +752,82 @@ and then again with M3 and M5 in the seven channels derated to 5% of their track
      - 9,302, 6,554, 33,754, 39,803
      - -82.6 ps, -1.83 ns, 1,186
 
-M7 carries 1.6% of its derated resources over the whole die in the ECO's own global route, so it is far from full,
-yet the router sends 286 crossers down a channel. We have not read its capacity over the banks gcell by gcell. Closed channels moved them onto M7, but with long M6 runs along the
-strips, and the estimate got worse, so the channels stay as they are. This is the first attempt at the crossing
-nets. The next is at their drivers, which the sizing probe above puts at 46 ps of the worst path.
+M7 carries 1.6% of its derated resources over the whole die in the ECO's own global route, so it is far from full, yet
+the router sends 286 crossers down a channel. We have not read its capacity over the banks gcell by gcell. Closed
+channels moved them onto M7, but with long M6 runs along the strips, and the estimate got worse, so the channels stay
+as they are. This is the first attempt at the crossing nets. The next is at their drivers, which the sizing probe
+above puts at 46 ps of the worst path.
+
+Top-27 ECO with the crossing drivers sized
+------------------------------------------
+
+The second attempt at the crossing nets sizes every buffer that drives one to ``BUFx16f``. Placed after the repair,
+the step found 28 (6ec3762), because the repair's repeaters stand over the banks until legalization moves them into a
+strip. Since dcc5adb it follows legalization, and the sized cells are legalized again with every other cell held and
+the channels blocked. We ran round 1 at dcc5adb outside the stamps (``FLOW_VARIANT=eco_trial``, 14 threads), with
+``ECO_NEW_GUIDES=1`` so that every net took the new global route, as at ff155e1:
+
+.. code-block:: text
+
+   eco: round 1 repaired: setup -42.8 ps, tns -701.1 ps, hold 8.1 ps, 1567 slew, 0 capacitance violations
+   eco: 269 drivers of nets across the bank row sized to BUFx16f_ASAP7_75t_R
+   eco: 66139 nets to route again, 5606 of them touched
+   eco: round 1 extracted: setup -87.4 ps, tns -5486.3 ps, hold -8.3 ps, 1857 slew, 0 capacitance violations
+
+Detailed routing went 38,985 / 8,062 / 6,176 / 419 / 49 / 1 / 1 / 0 violations, clean after pass 7, and the round
+took 81 minutes. One corner loaded at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-27 routed
+     - round 1, new guides (ff155e1)
+     - round 1, kept guides (e892efc)
+     - round 1, crossing drivers sized (dcc5adb)
+   * - setup at SS (ps), TNS (ns), failing endpoints
+     - -84.0, -8.62, 311
+     - -147.6, -9.69, 280
+     - -138.5, -7.49, 214
+     - -87.4, -5.62, 176
+   * - hold at FF (ps), failing endpoints
+     - -21.6, 274
+     - -4.4, 4
+     - -23.7, 29
+     - +1.7, 0
+   * - slew misses at SS, FF
+     - 1,369, 911
+     - 823, 535
+     - 828, 556
+     - 524, 432
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, crossing drivers sized
+     - Endpoints
+     - Worst (ps)
+   * - bank buffer ready into the ingest
+     - 40
+     - -87.4
+   * - bank to allocator
+     - 92
+     - -63.4
+   * - other (``ing_valid`` into ``u_ingest/skid_pair[1]``)
+     - 12
+     - -54.2
+   * - ingest bus
+     - 25
+     - -37.9
+   * - scheduler to free queue
+     - 6
+     - -9.2
+   * - bank return into ``u_return``
+     - 1
+     - -7.1
+
+No path from the south strip into the relay registers fails any more, hold at FF is met, and the slew misses fell by
+a third against the unsized round. The worst class is now the bank's buffer-ready flag (top_buffer_ready), then the
+allocator (top_allocator_class). This is the best ECO database of top-27 so far, but it is a single round outside the
+stamps. Since this result the stage routes on the new global route by default (``ECO_KEEP_GUIDES=1`` for the kept
+guides), and round 2, ``make top-eco``, the views and a sign-off run have not run in that form.

@@ -15,9 +15,9 @@ allocator class is open after three restructured searches, all worse at placemen
 flag into the ingest has no spare cycle. Top-26, routed with the first two changes, has no failing endpoint left in
 the return and scan port classes (setup -77.6 ps over 405 endpoints before any ECO, against top-25's -98.7 ps).
 Top-27 carries all four and is routed at HEAD's netlist (clean, setup -84.0 ps over 311 endpoints and hold -21.6 ps
-at FF before any ECO). Its ECO's first round mended most hold and slew misses, but routing every wire again left
-setup at -147.6 ps, and routing only the touched nets did not converge. The ECO's second round, the views and the
-sign-off run are the next work, and the open items stand in `signoff/pending`.
+at FF before any ECO). Its ECO's first round, with the drivers of the nets across the bank row sized, gave
+setup -87.4 ps over 176 endpoints, hold +1.7 ps and 524 slew pins on its extraction, in a trial outside the stamps.
+The ECO's full run, the views and the sign-off run are the next work, and the open items stand in `signoff/pending`.
 
 ![acc_top routed (run top-25 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
 
@@ -96,6 +96,12 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   on M3 or M5, and 234 were driven by a `BUFx2`, with 0.8 to 1.2 ns edges at the far end. Sizing their drivers to
   `BUFx16f` took round 1's database from -138.5 to -92.1 ps on the same wires, and the ECO does so since dcc5adb.
   Closing the channels to M3 and M5 at global routing made the estimate worse (-82.6 against -70.4 ps).
+- Round 1 of the ECO at dcc5adb with those drivers sized, routed on the new global route outside the stamps: setup
+  -87.4 ps at SS over 176 endpoints (TNS -5.62 ns), hold +1.7 ps at FF, 524 slew pins at SS, clean after router pass
+  7 (runs/top_closure.rst, section Top-27 ECO with the crossing drivers sized). It is the best ECO database of top-27
+  so far. The worst classes left are the bank's buffer-ready flag (-87.4 ps) and the allocator (-63.4 ps). The stage
+  now routes on the new global route by default; `make top-eco`, round 2, the views and a sign-off run in this form
+  are the next work.
 - Third allocator search (top-30, never on main): placement repair started at -1,149 ps against -434.7 ps, because
   one choice bit made from `place_base` crosses the allocator region to all 128 map bits, the cause shared by the
   three forms. The buffer-ready class rests on the bank's 460.5 ps from clock to `buf_ready` and 560 um of wire; the
