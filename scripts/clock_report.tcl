@@ -38,7 +38,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set macro_pins [get_pins -quiet -of_objects $macro_cells -filter "direction == input && is_clock == 1"]
 
-# REPORT
 sta::find_timing
 report_clock_pins registers $register_pins
 report_clock_pins macros $macro_pins
