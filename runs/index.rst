@@ -586,6 +586,17 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 7 (38,985 after pass 0)
      - 3,326 new or resized cells and 269 sized drivers
      - not read
+   * - top-27 ECO, both rounds
+     - acc_top
+     - 4
+     - ``make top-eco`` at 9ddcc61, rounds 1 and 2 routed and extracted, report and GDS (``eco/6_final``)
+     - -90.1 extracted, SS alone (round 1: -87.4); -34.8 by round 2's estimates
+     - -5.75 extracted (round 1: -5.62)
+     - -5.1 at FF (4 endpoints; round 1: +1.7)
+     - 0
+     - 0 after pass 7 in each round (round 2: 39,253 after pass 0)
+     - 216 new or resized cells in round 2
+     - not read
 
 Records:
 
@@ -602,8 +613,8 @@ Records:
   clock trunk and its tap balance.
 
 - ``top_closure.rst``: top-25's failing classes, the wire estimates against the extraction, top-26a, top-26 and
-  top-27, the hold into the banks, the ECO in rounds, the third allocator search (top-30), the buffer-ready class and
-  the nets across the bank row.
+  top-27, the hold into the banks, the ECO in rounds, the third allocator search (top-30), the buffer-ready class,
+  the nets across the bank row and the ECO's two rounds.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:

@@ -831,3 +831,68 @@ a third against the unsized round. The worst class is now the bank's buffer-read
 allocator (top_allocator_class). This is the best ECO database of top-27 so far, but it is a single round outside the
 stamps. Since this result the stage routes on the new global route by default (``ECO_KEEP_GUIDES=1`` for the kept
 guides), and round 2, ``make top-eco``, the views and a sign-off run have not run in that form.
+
+Top-27 ECO in both rounds
+-------------------------
+
+``make top-eco`` ran both rounds at 9ddcc61 on 14 threads, with the crossing drivers sized and every net on the new
+global route. Round 1 repeated the trial to the violation count and the extracted line, and took 76 minutes. Round 2
+repaired on round 1's extraction and routed every net again:
+
+.. code-block:: text
+
+   eco: round 2 before: setup -87.4 ps, tns -5617.3 ps, hold 2.2 ps, 524 slew, 0 capacitance violations
+   eco: round 2 repaired: setup -34.8 ps, tns -374.1 ps, hold 8.3 ps, 657 slew, 0 capacitance violations
+   eco: 216 new or resized cells
+   eco: 14 drivers of nets across the bank row sized to BUFx16f_ASAP7_75t_R
+   eco: 69093 nets to route again, 549 of them touched
+   eco: round 2 extracted: setup -90.1 ps, tns -5782.5 ps, hold -5.1 ps, 877 slew, 0 capacitance violations
+
+Detailed routing went 39,253 / 7,792 / 6,187 / 364 / 78 / 7 / 7 / 0 violations, clean after pass 7, in 52 minutes,
+and the round took 70 minutes. One corner loaded at a time (``routed_timing``, the flow's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - round 1
+     - round 2 (``eco/6_final``)
+   * - setup at SS (ps), TNS (ns), failing endpoints
+     - -87.4, -5.62, 176
+     - -90.1, -5.75, 184
+   * - hold at FF (ps), failing endpoints
+     - +1.7, 0
+     - -5.1, 4
+   * - slew misses at SS, FF
+     - 524, 432
+     - 607, 439
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, round 2
+     - Endpoints
+     - Worst (ps)
+   * - bank buffer ready into the ingest
+     - 51
+     - -90.1
+   * - bank to allocator
+     - 94
+     - -76.3
+   * - bank write demand into the scheduler
+     - 32
+     - -26.9
+   * - ingest bus
+     - 5
+     - -48.8
+   * - other (``free_valid`` into ``u_ingest/recent_valid[0]``)
+     - 2
+     - -40.2
+
+Round 2 made every figure worse. Its repair mended 549 nets, which its estimate put at -34.8 ps, but the stage then
+routes all 69,093 signal nets again on a new global route, so the wires of every path change and the gains are lost
+to new detours. The write-demand class, which passed after round 1, fails at 32 endpoints, and the four hold misses
+at FF are short paths whose wires changed after the hold repair (scan input ``u_regs/returns[49]`` from
+``returns[63]``, -5.1 ps, and three relay-to-copy registers in ``u_ingest``). The database that the hand-off views
+and the sign-off run read is round 2's. A second round that keeps round 1's routes on the untouched nets, or a stage
+that keeps the better round, is the next change to the stage, and neither has run.
