@@ -438,15 +438,16 @@ if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 
+# RESULTS
+# The databases are written before the extraction, because extract_parasitics drops the router's patches.
+write_db $result.odb
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # EXTRACTED CHECK
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $result.spef
 read_parasitics $result.spef
 eco_report extracted
-
-# RESULTS
-write_db $result.odb
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
