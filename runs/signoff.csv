@@ -1,8 +1,8 @@
 name,figure,value
-acc_bank,bench_read_latency_rd0,10
-acc_bank,bench_read_latency_rd1,10
-acc_bank,bench_read_latency_rd2,10
-acc_bank,bench_read_latency_rd3,10
+acc_bank,bench_read_latency_rd0,11
+acc_bank,bench_read_latency_rd1,11
+acc_bank,bench_read_latency_rd2,11
+acc_bank,bench_read_latency_rd3,11
 acc_bank,bench_read_rate_conflict_free,4
 acc_bank,bench_read_rate_random,3.252
 acc_bank,bench_write_rate_conflict_free,2
@@ -15,7 +15,7 @@ acc_bank,excepted_endpoints,0
 acc_bank,exceptions,4
 acc_bank,hold_slack_ns,0.006495
 acc_bank,period_ns,0.943
-acc_bank,power_mw,30.1477
+acc_bank,power_mw,30.2944
 acc_bank,setup_slack_ns,0.01568
 acc_bank,synth_cells,33602
 acc_bank,timed_endpoints,36936
