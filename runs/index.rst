@@ -597,6 +597,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 7 in each round (round 2: 39,253 after pass 0)
      - 216 new or resized cells in round 2
      - not read
+   * - release run
+     - both
+     - 4
+     - ``make -k -j3 signoff`` and ``make handoff`` on a clean clone of e0652c7, every stage current; bank SIGNOFF FAIL
+       on its record alone, top SIGNOFF FAIL (23 checks passed)
+     - -90.1 (sign-off, SS)
+     - -5.755
+     - -5.1 at FF (4 endpoints)
+     - 0
+     - fails: the ECO's database has no router patches
+     - 67,482 top cells in the Vt count
+     - 275,670 die
 
 Records:
 
@@ -615,6 +627,7 @@ Records:
 - ``top_closure.rst``: top-25's failing classes, the wire estimates against the extraction, top-26a, top-26 and
   top-27, the hold into the banks, the ECO in rounds, the third allocator search (top-30), the buffer-ready class,
   the nets across the bank row and the ECO's two rounds.
+- ``release_run.rst``: the release run at e0652c7, its failures and causes, and the stopped first attempt.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
