@@ -6,6 +6,13 @@ We ran the release procedure on a clean clone of e0652c7, with ``build/`` linked
 repeated no flow stage and wrote the top's three timing views. ``make signoff`` took 4,600 s and ended with status 2.
 Neither level signed off, so release 1.0 was not made.
 
+.. code-block:: text
+
+   SIGNOFF FAIL acc_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL acc_top (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   flat_timing: 3 sessions failed
+
 Results
 -------
 
@@ -79,5 +86,7 @@ by a failing command, and each reported its inputs unchanged.
 What did not run
 ----------------
 
-``make handoff`` ran after ``make signoff``. The hosted CI was not run at e0652c7, and the top's ECO has not run
+``make handoff`` then wrote both levels' views into ``build/handoff`` (GDS, LEF, netlist, Liberty and SPEF for each
+corner, SDC for each mode and the manifest) in 338 s with status 0. The top's views carry the missing patches of the
+ECO database, so they are not fit for integration. The hosted CI was not run at e0652c7, and the top's ECO has not run
 with the databases written before the extraction.
