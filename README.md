@@ -72,8 +72,7 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
     of the nets across the bank row to `BUFx16f` (dcc5adb), so no path from the south strip into the relay
     registers fails (-138.5 ps before).
   - CI runs its steps side by side (646 s on a clone of 34374b5 with an empty HOME and the system PATH, 8 of 8
-    steps passed; 784 s at ce77ef7; 2,359 s before), and the bench
-    takes 32.2 to 33.9 s against its 40 s limit.
+    steps passed; 784 s at ce77ef7; 2,359 s before), and the bench takes 32.2 to 33.9 s against its 40 s limit.
 - Open, each with its figure and cause in `signoff/pending`:
   - The bank's buffer-ready flag into the ingest head (-90.1 ps, 51 endpoints). The bank gives `buf_ready` 460.5 ps
     after its clock pin 560 um away, and the BATCH spacing of first beats leaves no cycle for a register. No attempt
