@@ -26,9 +26,7 @@ module acc_apb_bridge (
 
   // RESETS
   logic apb_rst_n;
-  /* verilator lint_off SYNCASYNCNET */
-  logic core_sync_rst_n;                       // also clears the request synchronizer at once
-  /* verilator lint_on SYNCASYNCNET */
+  logic core_sync_rst_n;
   logic [1:0] core_rst_pipe;
   logic core_rst_n;
 
@@ -47,7 +45,9 @@ module acc_apb_bridge (
   );
 
   // Two more flops turn the synchronized reset into a plain synchronous one, so its assertion
-  // also lands on a clock edge and cannot cut an access strobe short.
+  // also lands on a clock edge and cannot cut an access strobe short. Nothing else on clk is
+  // cleared by the synchronizer's output, since a flop cleared between edges would be sampled by
+  // flops that are reset only later.
   always_ff @(posedge clk) begin
     core_rst_pipe <= {core_rst_pipe[0], core_sync_rst_n};
   end
@@ -138,9 +138,11 @@ module acc_apb_bridge (
   localparam logic [1:0] CORE_ACK = 2'd3;
 
 
+  // The request synchronizer has no reset: the APB half's reset clears request at its source,
+  // and the synchronizer carries that to the core half on clk edges like any other change.
   acc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (core_sync_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );

@@ -77,6 +77,12 @@ to = ["u_apb_bridge.u_apb_reset_sync.stage", "u_apb_bridge.u_core_reset_sync.sta
 modes = ["func"]
 reason = "the APB reset is asserted asynchronously and released through an acc_reset_sync in each domain of the bridge"
 
+# Inside clk, the raw output of u_core_reset_sync clears the ready flops of the ports (u_ingest.ing_ready,
+# u_free_queue.free_ready, u_sched.req_ready) at once, so that the ports close as the core reset is asserted. The
+# flops that sample them through push and grant are reset on the next two clk edges with the rest of the core, which
+# clears whatever they took. The crossing check does not judge such same-clock reset paths. In the bridge, the raw
+# output of u_core_reset_sync feeds only the two plain flops of core_rst_pipe, and u_request_sync has no reset.
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.acc_write", "u_apb_bridge.acc_wdata"]
