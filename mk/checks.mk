@@ -115,3 +115,22 @@ pin-straps-fails:
 	! PIN_STRAPS_DB=$(PIN_STRAPS_DB) PIN_STRAPS_SHIFT=0.192 $(PIN_STRAPS) >$(CHECKS_WORK)/pin_straps_fails.log 2>&1
 	grep "^pin_straps:" $(CHECKS_WORK)/pin_straps_fails.log | tail -n 3
 	grep -q "bank pins under or beside an M7 strap" $(CHECKS_WORK)/pin_straps_fails.log
+
+# DROPPED-RUN CASE ANALYSIS
+# The top's mode constraints derive the constant bits of the banks' dropped-run size from BATCH.
+SDC_BATCH_FILES = $(CHECKS_ROOT)/flow/acc_top/func.sdc $(CHECKS_ROOT)/flow/acc_top/shift.sdc
+
+.PHONY: check-sdc-batch check-sdc-batch-fails
+
+check-sdc-batch:
+	$(CHECKS_ROOT)/scripts/check_sdc_batch.py $(CHECKS_ROOT)/rtl/acc_pkg.sv $(SDC_BATCH_FILES)
+
+# A copy of the package at BATCH 8 must disagree with both files.
+check-sdc-batch-fails:
+	mkdir -p $(CHECKS_WORK)
+	sed 's/^\(\s*localparam int BATCH = \)4;/\18;/' $(CHECKS_ROOT)/rtl/acc_pkg.sv > $(CHECKS_WORK)/acc_pkg_batch8.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/acc_pkg.sv $(CHECKS_WORK)/acc_pkg_batch8.sv
+	! $(CHECKS_ROOT)/scripts/check_sdc_batch.py $(CHECKS_WORK)/acc_pkg_batch8.sv $(SDC_BATCH_FILES) \
+	  > $(CHECKS_WORK)/sdc_batch_fails.log 2>&1
+	cat $(CHECKS_WORK)/sdc_batch_fails.log
+	grep -q "^sdc_batch: FAIL, 2 of 2 constraint files" $(CHECKS_WORK)/sdc_batch_fails.log

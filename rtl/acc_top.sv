@@ -835,8 +835,10 @@ module acc_top #(
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A dropped run is always the worst-case run of 2 granules, so bits 0 and 2 of its size never rise. The mode
-  // constraints hold both bits at 0 by case analysis, which rests on this check.
+  // A bank's dropped-run size is 0 until its first drop and RUN_MAX granules after it, so the bits that are 0 in
+  // RUN_MAX never rise. The mode constraints hold those bits at 0 by case analysis, which rests on this check.
+  localparam logic [2:0] DROP_SIZE = 3'(acc_pkg::RUN_MAX);
+
   logic drop_checking = 1'b0;
 
   always @(posedge clk) begin
@@ -848,7 +850,7 @@ module acc_top #(
   for (genvar k = 0; k < BANKS; k++) begin : g_drop_check
     always @(posedge clk) begin
       if (drop_checking && rst_n) begin
-        assert (rel_count[k][2][0] == 1'b0 && rel_count[k][2][2] == 1'b0)
+        assert (rel_count[k][2] == 3'd0 || rel_count[k][2] == DROP_SIZE)
           else $error("acc_top: bank %0d dropped-run size %b", k, rel_count[k][2]);
       end
     end

@@ -21,9 +21,18 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode is held high, so the reset pins bypass their synchronizers and the banks' clock
 # gates pass the clock.
 set_case_analysis 1 [get_ports test_mode]
-# Bits 0 and 2 of a bank's dropped-run size are always low, since a dropped run is always the
-# worst-case run of 2 granules, and the bank's views have no arc to time them by.
-set_case_analysis 0 [get_pins {u_bank*/rel_drop_count[0] u_bank*/rel_drop_count[2]}]
+# A bank's dropped-run size is 0 until its first drop and RUN_MAX = (2 * BATCH + 3) / 4 granules after it, so the
+# bits that are 0 in RUN_MAX never rise, and the bank's views have no arc to time them by. acc_batch is BATCH of
+# acc_pkg, which make check-sdc-batch compares.
+set acc_batch 4
+set acc_run_max [expr {(2 * $acc_batch + 3) / 4}]
+foreach acc_bit {0 1 2} {
+  if {($acc_run_max >> $acc_bit) & 1} {
+    continue
+  }
+  # This bit of every bank's dropped-run size is 0 in RUN_MAX at this BATCH, so it never rises.
+  set_case_analysis 0 [get_pins u_bank*/rel_drop_count\[$acc_bit\]]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
