@@ -67,8 +67,9 @@ top-final: top-route
 	$(call top_stage,final,VIEWS,$(TOP_FLOW)/final_report.tcl $(TOP_BANK_DIR)/6_final.gds,$(TOP_WORK)/stamps/route,$(TOP_ORFS) do-final do-gds)
 
 # The ECO reads the routed database in base/ and writes its own in eco/, which the final report and GDS steps of
-# ORFS then finish as they do base/. Round 2 starts from round 1's routed and extracted result. Its detailed routes
-# run on fourteen threads, as the route stage does.
+# ORFS then finish as they do base/. It makes one round, because a second round that routes every net again lost
+# more on new wires than its repair gained (runs/top_closure.rst). Its detailed routes run on fourteen threads, as
+# the route stage does.
 TOP_ECO = FLOW_VARIANT=eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/acc_top/eco
 TOP_ECO_RUN = $(TOP_ORFS) $(TOP_ECO) NUM_CORES=14 run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl
@@ -76,8 +77,6 @@ top-eco: top-final
 	$(call top_stage,eco,VIEWS,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/parasitics.tcl,$(TOP_WORK)/stamps/final,\
 	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_1 ECO_ROUND=1 \
 	    ECO_SOURCE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  && $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_2 ECO_ROUND=2 \
-	    ECO_SOURCE_ODB=$(TOP_ECO_RESULTS)/6_eco_1.odb ECO_SOURCE_SPEF=$(TOP_ECO_RESULTS)/6_eco_1.spef \
 	  && $(TOP_ORFS) $(TOP_ECO) do-6_report do-gds)
 
 # Each corner's timing view is written in a session of its own.
