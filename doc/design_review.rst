@@ -123,16 +123,17 @@ fails.
        slot is published more than 240 cycles later, against the bound of 10·BATCH + 24 (104) that the interface
        note then gave.
      - The interface note states the bound that the rules give, with margin, as 40·BATCH + 32 cycles (352 at
-       BATCH 8). Giving
-       writes a larger share of a busy bank was rejected because it lowers the read rate there.
+       BATCH 8). Giving row writes a larger share of a busy bank was rejected because it lowers the read rate there.
      - A directed run with all four ports on the bank being written, checking every publication against the bound.
    * - R16
      - high
-     - The four ports keep bank 1 busy with reads and four frees of bank 1 are accepted in consecutive cycles. The
-       fourth needs the seventh write grant after the counts clear, at least 54 cycles after the first, so a read of
-       its slot accepted 40 cycles after the free returns data, against the 32-cycle window that the interface note
-       then gave.
-     - The interface note states a window of 96 cycles, above the 85 that the rules give.
+     - The four ports keep bank 1 busy with reads and four frees of bank 1 are accepted in consecutive cycles. With
+       one write grant in nine cycles, the fourth needs the seventh write grant after the counts clear, at least 54
+       cycles after the first, so a read of its slot accepted 40 cycles after the free returns data, against the
+       32-cycle window that the interface note then gave.
+     - Queued frees that have waited take consecutive write grants, a free in every second one, and the interface note
+       states a window of 96 cycles, above the 57 that the rules give (Attribute compression codec and ring store,
+       section Publication and free bounds).
      - The same saturated run with four queued frees, reading each slot 97 cycles after its free.
    * - R17
      - high

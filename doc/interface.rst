@@ -128,19 +128,24 @@ Ingest
 A slot is written as ``BATCH`` beats, vertex 0 first, one vertex a beat. The first beat of a slot is a beat whose
 {batch, pair} differs from the previous beat's, or any beat after a complete slot.
 
-The first beat is held in the north port register, with ``ing_ready`` low behind it, until its bank has:
+The first beat is held in the north port register until all of these hold:
 
-- a free slot buffer,
-- a run of ceil(2·BATCH/4) contiguous free granules (4 at ``BATCH`` = 8), and
-- no free of the same slot accepted before the cycle in which the beat leaves the port register and not yet taken
-  effect.
+- its bank has a free slot buffer,
+- its bank has a run of ceil(2·BATCH/4) contiguous free granules (4 at ``BATCH`` = 8),
+- no free of the same slot accepted before the cycle in which the beat leaves the port register has yet to take
+  effect, and
+- at least ``BATCH`` cycles have passed since the previous first beat to the same bank left the port register.
+
+Only a broken beat order brings two first beats to one bank closer than ``BATCH`` cycles, and the last condition holds
+the later one until then. The port register holds two beats, so one more beat can be transferred behind a held first
+beat, and ``ing_ready`` is low from the cycle after that transfer until the first beat has left.
 
 The other beats of a slot are never held. One beat a cycle is accepted while nothing holds a first beat. Each slot uses
 the values of CTRL.compress_enable and CTRL.provoking_last in effect in the cycle in which its first beat leaves the
 port register, and a later write of CTRL does not change a slot already started.
 
-Consecutive first beats to one bank are at least ``BATCH`` cycles apart, and status returns to the ingest stage within
-4 cycles, so ``BATCH`` must be at least 4.
+Consecutive first beats to one bank therefore leave the port register at least ``BATCH`` cycles apart. Status returns
+to the ingest stage within 4 cycles, so ``BATCH`` must be at least 4.
 
 Slot claim
 ~~~~~~~~~~
@@ -162,9 +167,10 @@ Beat order
 ~~~~~~~~~~
 
 A beat whose {batch, pair} differs from the slot being filled before all ``BATCH`` of its beats have arrived sets
-ERROR.ingest_order. The interrupted slot is abandoned. Its buffer and its reserved run are released, and its state
-returns to EMPTY (from WRITING or WRITING_FREED). The interrupting beat is the first beat of a new slot, and is held and
-claimed as any first beat.
+ERROR.ingest_order, also when the interrupted slot's claim was rejected. An interrupted slot whose claim succeeded is
+abandoned. Its buffer and its reserved run are released, and its state returns to EMPTY (from WRITING or
+WRITING_FREED). One whose claim was rejected keeps its state, as the Slot claim table gives. The interrupting beat is
+the first beat of a new slot, and is held and claimed as any first beat.
 
 Encoding and publication
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,10 +196,11 @@ A read of a VALID slot returns the vector exactly as it was ingested. A read of 
 
 Returns on each port come back in request order. Without contention the return is valid exactly 11 cycles after the
 transfer of the request (against the limit of 12), on every port and from every bank. A request waits longer only when
-another port, or a write or free that has waited 8 cycles, holds its bank, or when the request ahead of it in its port
-waits. The outcome of a read is decided when its grant reaches the bank input stage (E2), as the bank pipeline below
-gives. The return then passes the bank output register (E8), a transport register for its bank in the top (E9) and the
-port output register (E10).
+another port or a write grant holds its bank, or when the request ahead of it in its port waits. Write grants follow
+the scheduler rules of the plan (Attribute compression codec and ring store, section Scheduler rules). The outcome of
+a read is decided when its grant reaches the bank input stage (E2), as the bank pipeline below gives. The return then
+passes the bank output register (E8), a transport register for its bank in the top (E9) and the port output register
+(E10).
 
 Conflict-free offsets means that the four ports read four different banks, none of which is being written. There each
 port returns one vector a cycle while ingest writes two vectors a cycle.
@@ -253,7 +260,8 @@ Meeting on one slot, granule, bank, queue or register
    * - free and re-placement in one bank
      - a release that leaves the bank in cycle c is seen by every search from cycle c + 2
    * - reads from several ports to one bank
-     - round robin between the ports. A write or free that has waited 8 cycles takes the next cycle
+     - round robin between the ports. Write work that has waited 8 cycles takes the next cycle, and queued frees that
+       have waited then take consecutive write grants
    * - free with a row write
      - a free shares the cycle of a row write. At most every second write grant carries a free, and the header is
        written in a write grant without one
@@ -265,7 +273,8 @@ Meeting on one slot, granule, bank, queue or register
 Free queue and port order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reader port holds up to two requests. When a free is accepted, it records for each port how many requests that
+Each reader port holds up to two requests. Outside reset, ``rdK_req_ready`` is low in a cycle exactly when its port
+held two requests after the edge before. When a free is accepted, it records for each port how many requests that
 port holds at the end of that cycle, the one accepted in the same cycle included and a grant in that cycle not yet
 subtracted. Each grant of that port counts one down in the cycle after the grant. The free can be granted once every
 count is zero. This keeps the rule for reads accepted before the free when the bank of the free is idle and an
@@ -332,9 +341,13 @@ clocks running.
      - Effect
    * - core reset alone (``rst_n`` low)
      - every slot becomes EMPTY, the free maps, buffers and queues are cleared, reads and returns in flight are dropped,
-       and the registers take their reset values. ``ing_ready``, ``rdK_req_ready`` and ``free_ready`` are low during the
-       reset and until every bank has left it. APB accesses during a core reset end with ``apb_pslverr`` and never wait
-       for the reset to end. They change nothing and do not set ERROR.apb_address.
+       and the registers take their reset values. A return can still be valid after the first rising edge of ``clk``
+       after ``rst_n`` falls, with correct data, and none is valid after the second. ``ing_ready``, ``rdK_req_ready``
+       and ``free_ready`` are low during the reset and until every bank has left it. An APB access counts as made
+       during the core reset when the bridge's core half takes it while the core is in reset. Such accesses end with
+       ``apb_pslverr`` and never wait for the reset to end. They change nothing and do not set ERROR.apb_address. An
+       access whose setup phase starts less than two ``pclk`` cycles before ``rst_n`` rises can reach the core half
+       after the reset and complete normally, address errors included.
    * - APB reset alone (``presetn`` low)
      - both halves of the APB bridge are reset. Core registers keep their values. An access in flight may or may not
        take effect, but never with an address or data that no access carried. ``apb_pready`` stays low until the
@@ -342,7 +355,7 @@ clocks running.
        normally.
    * - first cycles after ``rst_n`` rises
      - the ports raise their ready within 8 cycles. The first accepted transfer on each port behaves as after any
-       reset.
+       reset. An APB access whose setup phase starts after ``rst_n`` has risen completes normally at the rated clocks.
 
 The bridge's core half is reset from ``presetn`` through a synchronizer on ``clk`` followed by two plain ``clk``
 registers, so that assertion also reaches it on a clock edge and cannot catch a write strobe half way.

@@ -278,7 +278,9 @@ The scheduler gives each bank one operation a cycle. Verification and the pipeli
 
 - A read is granted from one of the ports that request the bank, in round robin.
 - Otherwise the bank gets a write grant when it has write work: a ready row, a header to write, or an eligible free.
-- Write work that has waited 8 cycles takes the next cycle.
+- Write work that has waited 8 cycles takes the next cycle. A write grant clears the wait count, unless the head of
+  the bank's free queue is eligible in that cycle and either the grant may not carry it or another free is queued
+  behind it. Queued frees that have waited therefore take consecutive write grants, a free in every second one.
 - A free is eligible at the head of its bank's queue once its per-port counts are zero. At acceptance it records how
   many requests each port holds at the end of that cycle before the cycle's grants, and each grant of that port counts
   one down in the cycle after it.
@@ -349,21 +351,35 @@ header, if the free alternation puts a free on its last row grant. Write work wa
 BATCH + 1 grants lie at most 9 cycles apart, and the last row is written 4 edges after its grant. That gives
 5 + 9·(BATCH + 1) + 4 = 9·BATCH + 18 cycles (90 at BATCH 8) when no older write work waits in the bank.
 
-A free waits for its per-port counts, then for a write grant that may carry it. Each port holds two requests at most,
-and each of them is granted within 5 cycles (three other ports in round robin and at most one write grant, because two
-write grants that waited are 9 cycles apart), so the counts are zero within 10 cycles. The free then needs at most two
-write grants, one without a free and its own, each within 9 cycles. With one cycle from the port to the queue, one for
-counting the last grant and one from the grant to E2, a free at the head of its queue takes effect within
-1 + 11 + 18 + 1 = 31 cycles.
+A read at the head of its port waits for at most three reads of the other ports and one series of consecutive write
+grants, because a second series would need 8 more read grants in the bank. A free accepted in the cycle of the read's
+transfer or later counts the read, so the series carries at most the six frees that the bank's queue and the free port
+can hold. That is 12 write grants, and one more for a row or a header when the next queued free is not yet eligible.
+A read therefore waits at most 3 + 13 = 16 cycles at the head of its port.
 
-Both derivations assume that the slot or the free finds no older write work queued in its bank ahead of it. When the
-four ports hold a bank with reads, write grants come one in nine cycles, and older slots in the other three buffers or
-frees ahead in the queue add 9 cycles a row and 18 a free. The rules above then give up to about 9·(4·BATCH + 2) + 9
-cycles for publication and 85 cycles for a free. We keep the scheduler rules, because giving writes a larger share of a
-busy bank costs read rate. The interface note (Interface of acc_top and acc_bank, sections Encoding and publication and
-Frees) states bounds that cover the worst case with margin, publication within 40·BATCH + 32 cycles of the last beat
-(352 at BATCH 8) and the effect of a free within 96 cycles of its acceptance. The note Design review carries both cases
-(R15 and R16).
+A free waits for its per-port counts, then for the frees ahead of it, then for its own write grant. Each port holds
+two requests at most. The first is at the head of its port in the cycle of the free's transfer at the latest and the
+second follows it, so both are granted within 2·16 + 1 = 33 cycles. The counts are zero two cycles after the last
+grant, 35 cycles after the transfer. Every free accepted earlier has zero counts by then too, because the requests
+that it counts are among these. The free's grant then follows within 21 cycles:
+
+- With up to five frees ahead of it in its bank's queue and the free port, the bank waits at most 8 cycles and then
+  takes them and the free in at most 12 consecutive write grants, 8 + 11 = 19 cycles.
+- When the head of the free port is a free of another bank held by that bank's full queue, the head enters after the
+  queue's first take (8 + 1 cycles), and the free reaches its own queue 3 cycles later. Its bank then waits at most
+  8 cycles and grants it in the second write grant, 9 + 3 + 8 + 1 = 21 cycles.
+
+With one cycle from the grant to E2, a free takes effect within 35 + 21 + 1 = 57 cycles of its transfer. The
+interface note states 96 cycles, which leaves 39 cycles of margin.
+
+The publication bound assumes that no older write work waits in the bank. When the four ports hold a bank with reads,
+write grants come at least once in nine cycles, and older slots in the other three buffers add 9 cycles a row. That
+gives up to about 9·(4·BATCH + 2) + 9 cycles for publication. Queued frees only make write grants come more often.
+Row and header writes alone get one write grant in nine cycles of a busy bank, because a larger share would cost read
+rate there. The interface note (Interface of acc_top and acc_bank, sections Encoding and publication and Frees) states
+bounds that cover the worst case with margin, publication within 40·BATCH + 32 cycles of the last beat (352 at
+BATCH 8) and the effect of a free within 96 cycles of its transfer. The note Design review carries both cases (R15 and
+R16).
 
 The return transport register (E9) does not change these bounds. It lies after the bank output register, while the
 slot state is still tested at E2 and a read still makes its residual access at E5, so a read's outcome and data are

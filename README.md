@@ -28,7 +28,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Read latency, every port | 12 cycles at most | 11 on rd0 to rd3 (10 before the return register of c6d43c8) | bench `test=workload`, `signoff run signoff/acc_top.toml --only design,bench` at 26ac8c0 |
 | Read rate, conflict-free offsets | 4.0 a cycle | 4.000 | same run |
 | Write rate, conflict-free offsets | 2.0 vectors a cycle | 2.000 (also 2.000 into one bank and into all banks, `test=raw`) | same run |
-| Read rate, random offsets | 2.5 a cycle | 3.252 | same run |
+| Read rate, random offsets (all four ports requesting every cycle a vector of a uniformly random VALID slot) | 2.5 a cycle, with ingest idle and with ingest at one beat a cycle | 3.252 with ingest idle; the bench does not yet measure it with ingest at one beat a cycle | same run |
 | Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.5% of branches | same |
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run signoff/acc_top.toml --only lock,design,bench,goals,coverage,mutants -j 4` at 551014b |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
