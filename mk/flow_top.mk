@@ -49,17 +49,18 @@ top-bank-views:
 
 top-floorplan: top-synth top-bank-views
 	$(call top_stage,floorplan,PLACEMENT,$(addprefix $(TOP_FLOW)/,func.sdc post_synth.tcl outline.tcl floorplan.tcl \
-	  post_floorplan.tcl pdn.tcl pin_straps.tcl parasitics.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth_netlist,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan)
+	  post_floorplan.tcl pdn.tcl pin_straps.tcl parasitics.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth_netlist,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) NUM_CORES=8 do-1_synth do-floorplan)
 
 top-place: top-floorplan
 	$(call top_stage,place,CLOCK TREE,$(addprefix $(TOP_FLOW)/,post_global_place.tcl pre_detail_place.tcl post_place.tcl channel_clear.tcl) \
-	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl $(PROJECT_DIR)/flow/common/scan_order.tcl,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) do-place)
+	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl $(PROJECT_DIR)/flow/common/scan_order.tcl,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) NUM_CORES=8 do-place)
 
 top-cts: top-place
 	$(call top_stage,cts,ROUTING,$(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_trunk.tcl clock_leaves.tcl clock_balance.tcl post_cts.tcl) \
-	  $(PROJECT_DIR)/scripts/top_clock_report.tcl,$(TOP_WORK)/stamps/place,$(TOP_ORFS) do-cts)
+	  $(PROJECT_DIR)/scripts/top_clock_report.tcl,$(TOP_WORK)/stamps/place,$(TOP_ORFS) NUM_CORES=8 do-cts)
 
-# Routing runs on fourteen threads, which the machine has free once the bank is built and signed off.
+# The stages from the floorplan on start once the bank is built, so they run on eight threads up to the clock tree
+# and on fourteen for routing.
 top-route: top-cts
 	$(call top_stage,route,FINISHING,$(TOP_FLOW)/pre_global_route.tcl,$(TOP_WORK)/stamps/cts,$(TOP_ORFS) NUM_CORES=14 do-route)
 
