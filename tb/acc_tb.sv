@@ -82,6 +82,7 @@ class acc_tb_env;
   // TIMING LIMITS
   localparam int READ_LATENCY = 11;
   localparam int PUBLISH_BOUND = 40 * BATCH + 32;
+  localparam int IDLE_PUBLISH_BOUND = 9 * BATCH + 18;   // with no read on the bank
   localparam int FREE_WINDOW = 96;
   localparam int RAW_GRANULES = (2 * BATCH + 3) / 4;
 
@@ -179,6 +180,7 @@ class acc_tb_env;
       "reset_apb": test_reset_apb();
       "encode": test_encode();
       "errors": test_errors();
+      "drops": test_drops();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

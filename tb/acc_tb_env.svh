@@ -2601,6 +2601,10 @@
     int s;
     int kept [$];
     int broken [$];
+
+    // Every bank is emptied first. The slots left by the earlier steps hold up to 45 granules of a bank at BATCH 8,
+    // and the 105 one-granule slots of a round then no longer fit.
+    empty_store("before abandonment among valid slots");
     for (int round = 0; round < 4; round++) begin
       first_group = (round == 3) ? 0 : round * 7;
       last_group = (round >= 2) ? 15 : first_group + 6;
@@ -2654,8 +2658,9 @@
   // Each slot index takes one slot, in bank (index % 8), which is freed while empty, ingested, and ingested again 0 to
   // 9 BATCH + 18 cycles after its last beat. The gap steps by one cycle every four indices, and the kind of slot goes
   // round with the index, so for each kind some second claim meets the publication of its slot in the bank input
-  // stage. A third claim follows once every slot is published. Both claims must be rejected and leave the first data
-  // in place.
+  // stage. The kinds move on one place every eight indices, so that each bank takes eight slots of each kind. Raw
+  // slots alone would fill a bank at BATCH 8 and hold its second claims for good. A third claim follows once every
+  // slot is published. Both claims must be rejected and leave the first data in place.
   task overwrite_at_publication();
     int kinds [4] = '{KIND_RAW, KIND_MIXED, KIND_ONE, KIND_SMALL};
     int slots [$];
@@ -2686,15 +2691,15 @@
       gap = (group / 4) % (9 * BATCH + 19);
       if (gap >= BATCH * (size - 1)) begin
         for (int i = group; i < group + size; i++)
-          push_slot(slots[i], kinds[i % 4]);
+          push_slot(slots[i], kinds[(i + i / 8) % 4]);
         push_idle(gap - BATCH * (size - 1));
         for (int i = group; i < group + size; i++)
-          push_slot(slots[i], kinds[(i + 1) % 4]);
+          push_slot(slots[i], kinds[(i + i / 8 + 1) % 4]);
       end else begin
         for (int i = group; i < group + size; i++) begin
-          push_slot(slots[i], kinds[i % 4]);
+          push_slot(slots[i], kinds[(i + i / 8) % 4]);
           push_idle(gap);
-          push_slot(slots[i], kinds[(i + 1) % 4]);
+          push_slot(slots[i], kinds[(i + i / 8 + 1) % 4]);
         end
       end
     end
@@ -2787,6 +2792,99 @@
     overwrite_at_publication();
     empty_store("errors");
     check_counters("errors");
+  endtask
+
+  // DROPPED RUNS
+  // In each bank in turn, from empty, slot x goes in, then x again, whose claim is rejected, then slot y one beat
+  // short, cut off at once by the first beat of slot z. The rejected claim and the abandonment each give back a
+  // reserved run of RAW_GRANULES. Raw slots then fill what x and z leave, so a granule that a drop keeps or returns
+  // twice shows in FREE_GRANULES, as a held first beat, or in the data read back. In banks 4 to 7 the second claim
+  // waits until x is published, so it meets VALID rather than WRITING.
+  task test_drops();
+    int x;
+    int y;
+    int z;
+    int s;
+    int fill [$];
+    int x_first;
+    int waited;
+    int accepted;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    for (int bank = 0; bank < 8; bank++) begin
+      string what;
+      what = $sformatf("drops in bank %0d", bank);
+
+      // X, X AGAIN, Y CUT SHORT BY Z
+      x = fresh_slot(bank);
+      push_slot(x, KIND_RAW);
+      if (bank >= 4)
+        push_idle(IDLE_PUBLISH_BOUND + 1);
+      push_slot(x, KIND_MIXED);
+      y = fresh_slot(bank);
+      gen_slot(KIND_RAW);
+      push_slot_data(y, BATCH - 1);
+      z = fresh_slot(bank);
+      push_slot(z, KIND_RAW);
+      wait_ingest();
+      x_first = claim_first[x][claim_head[x]];
+      if (trace)
+        $display("trace %0d: %s, first beats of x %0d, x again %0d, y %0d, z %0d", vif.cycle, what, x_first,
+                 ingest_first_cycle[x], ingest_first_cycle[y], ingest_first_cycle[z]);
+
+      // Nothing holds a first beat before z's, so the port takes one beat a cycle up to it.
+      if ((bank < 4 && ingest_first_cycle[x] != x_first + BATCH)
+          || ingest_first_cycle[y] != ingest_first_cycle[x] + BATCH
+          || ingest_first_cycle[z] != ingest_first_cycle[y] + BATCH - 1)
+        fail($sformatf("%s: first beats of x %0d, x again %0d, y %0d and z %0d, expected a beat a cycle", what, x_first,
+                       ingest_first_cycle[x], ingest_first_cycle[y], ingest_first_cycle[z]));
+
+      // ERROR AND GRANULES ONCE X AND Z ARE PUBLISHED
+      settle();
+      apb_expect(ADDR_ERROR, (1 << ERR_OVERWRITE) | (1 << ERR_ORDER), what);
+      check_error_flags(what);
+      apb_expect(ADDR_FREE_GRANULES + 12'(4 * bank), 128 - 2 * RAW_GRANULES, {what, ": FREE_GRANULES"});
+      check_free_granules(what);
+
+      // RAW SLOTS IN EVERY GRANULE LEFT
+      allow_stall = 1'b1;
+      fill.delete();
+      for (int i = 0; i < 128 / RAW_GRANULES - 2; i++) begin
+        s = fresh_slot(bank);
+        push_slot(s, KIND_RAW);
+        fill.push_back(s);
+      end
+      waited = 0;
+      while (ingest_q.size() > 0 && waited < IDLE_PUBLISH_BOUND + 10) begin
+        tick();
+        waited = ingest_fire ? 0 : waited + 1;
+      end
+      allow_stall = 1'b0;
+      if (ingest_q.size() > 0) begin
+        accepted = 0;
+        foreach (fill[i])
+          if (claim_last[fill[i]][claim_head[fill[i]]] != NEVER)
+            accepted++;
+        apb_read(ADDR_FREE_GRANULES + 12'(4 * bank), value);
+        fail($sformatf("%s: %0d of %0d raw slots accepted, then ingest held with FREE_GRANULES%0d at %0d", what,
+                       accepted, fill.size(), bank, value));
+        return;
+      end
+
+      // X, Y AND Z READ BACK WITH THE FILL
+      queue_slot_reads(y);
+      check_store(what);
+      apb_expect(ADDR_FREE_GRANULES + 12'(4 * bank), 128 % RAW_GRANULES, {what, ": FREE_GRANULES when full"});
+      foreach (fill[i])
+        queue_free(fill[i]);
+      queue_free(x);
+      queue_free(z);
+      settle();
+      apb_expect(ADDR_FREE_GRANULES + 12'(4 * bank), 32'd128, {what, ": FREE_GRANULES after freeing all"});
+    end
+    empty_store("drops");
+    check_error_flags("drops");
+    check_counters("drops");
   endtask
 
   // RANDOM TRAFFIC

@@ -121,7 +121,9 @@ module acc_xcheck_tb;
     end
 
   // DROPPED-RUN SIZES
-  // The top's constraints hold bits 0 and 2 of every bank's rel_drop_count at 0 by case analysis.
+  // The top's constraints hold the bits of every bank's rel_drop_count that are 0 in RUN_MAX at 0 by case analysis,
+  // which rests on each size being 0 or RUN_MAX and never X or Z.
+  localparam logic [2:0] DROP_SIZE = 3'(acc_pkg::RUN_MAX);
   wire [23:0] drop_count = {dut.u_bank7.rel_drop_count, dut.u_bank6.rel_drop_count, dut.u_bank5.rel_drop_count,
                            dut.u_bank4.rel_drop_count, dut.u_bank3.rel_drop_count, dut.u_bank2.rel_drop_count,
                            dut.u_bank1.rel_drop_count, dut.u_bank0.rel_drop_count};
@@ -129,13 +131,19 @@ module acc_xcheck_tb;
                            dut.u_bank4.rel_drop_valid, dut.u_bank3.rel_drop_valid, dut.u_bank2.rel_drop_valid,
                            dut.u_bank1.rel_drop_valid, dut.u_bank0.rel_drop_valid};
   logic [7:0] dropped = '0;
+  logic drop_wrong;
 
   always @(negedge clk)
     if (drop_checking) begin
-      if ((drop_count & {8{3'b101}}) !== 24'd0) begin
+      drop_wrong = 1'b0;
+      for (int b = 0; b < 8; b++)
+        if (drop_count[3 * b +: 3] !== 3'd0 && drop_count[3 * b +: 3] !== DROP_SIZE)
+          drop_wrong = 1'b1;
+      if (drop_wrong) begin
         drop_errors++;
         if (drop_errors <= 10)
-          $display("XCHECK cycle %0d: rel_drop_count of banks 7 to 0 %b, bits 0 and 2 must be low", cycle, drop_count);
+          $display("XCHECK cycle %0d: rel_drop_count of banks 7 to 0 %b, each must be 000 or %b", cycle, drop_count,
+                   DROP_SIZE);
       end
       for (int b = 0; b < 8; b++)
         if (drop_valid[b] === 1'b1)
@@ -221,7 +229,7 @@ module acc_xcheck_tb;
     if (errors != 0)
       $display("XCHECK FAIL: %0d cycles with an unknown control output", errors);
     if (drop_errors != 0)
-      $display("XCHECK FAIL: %0d cycles with bit 0 or 2 of a dropped-run size set", drop_errors);
+      $display("XCHECK FAIL: %0d cycles with a dropped-run size other than 0 or %0d", drop_errors, DROP_SIZE);
     if (dropped != 8'hff)
       $display("XCHECK FAIL: no dropped run in banks %b", ~dropped);
     $fatal(1);

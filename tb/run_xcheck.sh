@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
 # Arguments stand in for the design files of the same name.
