@@ -59,7 +59,9 @@ may not have taken effect.
 Runs
 ----
 
-Each run is one entry of the bench's plusargs in ``design.json``. Cycle counts are for ``BATCH`` = 4. In the last
+Each run but ``drops`` is one entry of the bench's plusargs in ``design.json``. Cycle counts are for ``BATCH`` = 4.
+``make bench-batch8`` builds a second bench on a copy of ``acc_pkg`` with ``BATCH`` at 8 and runs ``drops`` and every
+run of ``design.json`` but ``encode``, whose cases are written for ``BATCH`` = 4. In the last
 column, R1 to R19 name cases of the note Design review, and the ordering, reset and register tables are those of the
 interface note.
 
@@ -147,12 +149,20 @@ interface note.
        each group is broken by the slot at pair 1, and every slot is read. The abandoned runs lie above granule 96
        in the first two rounds. Then come three overwrites of a valid slot in each bank. Last, each of the 256 slot
        indices is freed while empty, ingested, and ingested again 0 to 9·BATCH + 18 cycles after its last beat,
-       with a third claim after the publication bound. Every extra claim must be rejected and every slot must read
-       back its first data. FREE_GRANULES must return to 128. About 46,000 cycles.
+       with a third claim after the publication bound. Each bank gets eight slots of each kind there. Every extra
+       claim must be rejected and every slot must read back its first data. FREE_GRANULES must return to 128. About
+       46,000 cycles.
      - R4, R12, ordering table
    * - ``+test=random +seed=2``, ``+test=random +seed=3``
      - Random mixed traffic with idle gaps, frees, reads of empty slots and CTRL changes.
      - scoreboard under mixed traffic
+   * - ``+test=drops`` (``make bench-drops``, not in ``design.json``)
+     - Each bank in turn, empty, gets a raw slot X, then X again (its claim rejected, with X still WRITING in banks 0
+       to 3 and VALID in banks 4 to 7), then a slot Y of BATCH - 1 beats and at once the first beat of slot Z, which
+       abandons Y. ERROR must read overwrite and order, FREE_GRANULES must count both dropped runs free, the free
+       granules must then take raw slots up to the bank's capacity, every slot must read back (X its first data, Y
+       the error) and the bank must return to 128 free granules.
+     - Slot claim, Beat order, R4
 
 Releases, free order and publication
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +245,7 @@ bench ``tb/acc_xcheck_tb.sv`` applies both resets, ingests a slot, reads it on f
 and an unmapped APB access. Between these steps each bank gets one slot and then the same slot again, whose claim is
 rejected, so every bank drops a reserved run. At every falling edge from 30 cycles after the core reset it checks
 that ``ing_ready``, the four ``rdK_req_ready``, ``rdK_rsp_valid`` and ``rdK_rsp_error``, ``free_ready``,
-``apb_pready`` and ``apb_pslverr`` are neither X nor Z. The script exits non-zero on any such cycle. Files given as
+``apb_pready`` and ``apb_pslverr`` are neither X nor Z, and that every bank's ``rel_drop_count`` is 0 or ``RUN_MAX``. The script exits non-zero on any such cycle. Files given as
 arguments stand in for design files of the same name, and we used this to show that it fails. A copy of
 ``acc_top.sv`` that forces ``free_ready`` to X gave ``XCHECK FAIL: 339 cycles with an unknown control output`` and
 exit status 1.
@@ -251,14 +261,16 @@ An exception inside one clock is checked in simulation, since timing no longer c
    * - Exception
      - Check
      - Runs on
-   * - ``set_case_analysis 0`` on ``u_bank*/rel_drop_count[0]`` and ``[2]`` in both modes of ``acc_top``, since a
-       dropped run is always the worst-case run of 2 granules at ``BATCH`` = 4
-     - an assertion in ``acc_top`` (simulation only) checks that bits 0 and 2 of the dropped-run size of every bank
-       are 0 in every cycle after the first reset, in every run of the bench. The four-state bench checks at every
-       falling edge of ``clk`` from the end of the first core reset that the same bits of ``u_bank0`` to ``u_bank7``
-       are 0 (not 1, X or Z), and that each bank raises ``rel_drop_valid`` at least once, so that the drop path of
-       every bank is exercised.
-     - RTL, in the bench and the four-state bench
+   * - ``set_case_analysis 0`` in both modes of ``acc_top`` on the bits of ``u_bank*/rel_drop_count`` that are 0 in
+       ``RUN_MAX`` (bits 0 and 2 at ``BATCH`` = 4), since a bank's dropped-run size is 0 before its first drop and
+       ``RUN_MAX`` after it. The SDCs compute the bits from ``acc_batch``, which ``make check-sdc-batch`` compares
+       with ``BATCH`` of ``acc_pkg``.
+     - an assertion in ``acc_top`` (simulation only) checks that the dropped-run size of every bank is 0 or
+       ``RUN_MAX`` in every cycle after the first reset, in every run of the bench and of ``make bench-batch8``. The
+       four-state bench checks at every falling edge of ``clk`` from the end of the first core reset that the sizes
+       of ``u_bank0`` to ``u_bank7`` are 0 or ``RUN_MAX`` (X and Z fail), and that each bank raises
+       ``rel_drop_valid`` at least once, so that the drop path of every bank is exercised.
+     - RTL, in the bench at ``BATCH`` = 4 and 8 and the four-state bench
    * - ``set_multicycle_path 2`` from ``scan_in[35:0]`` in mode ``func`` of ``acc_top``, since scan enable is held low
        and no flop takes its scan input
      - every run of the bench drives random bits on all scan inputs, changed at each falling edge of ``clk``, with
@@ -274,11 +286,14 @@ design`` then failed with ``fail bench/inside: 8 places where the bench reaches 
 therefore stands as an assertion in the RTL of ``acc_top``, which every run of the bench evaluates on the RTL, and in
 the four-state bench. Neither runs on the netlists.
 
-To show that they fail, we simulated a copy of ``acc_write.sv`` in which bit 2 of ``rel_drop_count`` is set by reset
-and by every load. The four-state check then gave ``XCHECK FAIL: 559 cycles with bit 0 or 2 of a dropped-run size
-set``, from the first cycle after the core reset, and exit status 1, and the assertion in ``acc_top`` reported 4,472
-errors in the same run (``acc_top: bank 0 dropped-run size 100`` first). Both pass on the RTL as it stands. A copy of ``acc_top.sv`` that XORs ``scan_in[0]`` into the read data failed the
-workload run (``BENCH FAIL after 40 errors``) with the random scan inputs.
+To show that they fail, we simulated a copy of ``acc_write.sv`` in which ``rel_drop_count`` loads ``RUN_MAX`` + 1.
+The four-state check then gave ``XCHECK FAIL: 519 cycles with a dropped-run size other than 0 or 2`` at ``BATCH`` = 4
+and ``XCHECK FAIL: 451 cycles with a dropped-run size other than 0 or 4`` at ``BATCH`` = 8, each with exit status 1.
+The BATCH 8 bench built on the RTL before the assertion followed ``RUN_MAX`` stopped at the first rejected claim of
+the drops run with ``acc_top: bank 0 dropped-run size 100`` (exit status 1). Both pass on the RTL as it stands. With
+the assertions switched off, sizes of ``RUN_MAX`` - 1 and ``RUN_MAX`` + 1 also fail the drops run at ``BATCH`` = 8 on
+FREE_GRANULES. A copy of ``acc_top.sv`` that XORs ``scan_in[0]`` into the read data failed the workload run
+(``BENCH FAIL after 40 errors``) with the random scan inputs.
 
 Results
 -------
@@ -690,3 +705,14 @@ Not tested
   there (bank mutants 101 and 108).
 - Scan and ``test_mode``, which the scan shift simulation covers.
 - Gate-level runs, which sign-off runs on these same runs.
+- ``BATCH`` of 5 to 7, and the ``encode`` run at any ``BATCH`` but 4. The drops run and the other runs are built at
+  ``BATCH`` = 4 and 8 only.
+- A reset asserted between clock edges. Simulation cannot show a capture there, and the crossing check of sign-off
+  does not judge reset paths inside one clock. The design keeps to one rule, which rests on reading the RTL: the raw
+  output of a reset synchronizer clears only flops whose samplers it clears at the same time (the APB half of the
+  bridge) or that the core reset clears within two ``clk`` edges (the port ready flops of ``u_ingest``,
+  ``u_free_queue`` and ``u_sched``). The bridge's core half is reset through ``core_rst_pipe`` alone, and its request
+  synchronizer has no reset. The crossing list of ``signoff/acc_top.toml`` states the same.
+- The longest read wait at the head of a port (16 cycles) and the free bound (57 cycles) that the plan derives. The
+  bench checks that a freed slot returns the error after the 96-cycle window, not these bounds.
+- The random-offset read rate with ingest running. The workload run measures it with ingest idle.
