@@ -2,10 +2,14 @@ include = "signoff/acc_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's variant: eco, its result, or base, the routed database before the ECO (-D variant=base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/acc_top/results/asap7/acc_top/base/1_2_yosys.v"
-odb = "build/acc_top/results/asap7/acc_top/eco/6_final.odb"
-gds = "build/acc_top/results/asap7/acc_top/eco/6_final.gds"
+odb = "build/acc_top/results/asap7/acc_top/$variant/6_final.odb"
+gds = "build/acc_top/results/asap7/acc_top/$variant/6_final.gds"
 
 # In mode func the serial scan ports carry nothing, since scan enable is held low. The SDC gives
 # the core chains' ports 40% of the core period outside, the share of mode shift, and the APB
