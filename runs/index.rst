@@ -609,6 +609,30 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - fails: the ECO's database has no router patches
      - 67,482 top cells in the Vt count
      - 275,670 die
+   * - bank-13 again
+     - acc_bank
+     - 4
+     - ``make bank-views`` from an empty cache at 717e9dd's bank inputs, then ``signoff run signoff/acc_bank.toml -j 6``
+       at 35789dd: SIGNOFF PASS, 29 checks, every recorded figure repeated
+     - +15.7 (sign-off)
+     - 0
+     - +6.5
+     - 0
+     - passed
+     - 42,865
+     - 6,651 cells
+   * - top-31
+     - acc_top
+     - 4
+     - ``make top-final`` at 35789dd (bridge reset and dropped-run fixes, eight threads to the tree), no ECO; sign-off
+       on the route stage's database: SIGNOFF FAIL, 25 checks passed, drc passed in its own run
+     - -3.5 placed, -73.8 after the tree, -32.2 after global routing, -96.7 routed (sign-off, SS)
+     - -0.01 placed, -10.90 after the tree, -8.75 routed
+     - +11.7 after the tree (2,398 hold buffers), -4.5 routed at FF (6 endpoints)
+     - 0
+     - 0 after pass 8; sign-off drc passed on 562 of 2,806 windows
+     - 64,711 in the final report, fill, taps and ties aside
+     - 8,323.8 cells
 
 Records:
 
@@ -628,6 +652,8 @@ Records:
   top-27, the hold into the banks, the ECO in rounds, the third allocator search (top-30), the buffer-ready class,
   the nets across the bank row and the ECO's two rounds.
 - ``release_run.rst``: the release run at e0652c7, its failures and causes, and the stopped first attempt.
+- ``top31_build.rst``: both levels built again from the committed files, bank-13 repeated, top-31 with the bridge
+  reset and dropped-run fixes, and its sign-off before the ECO.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
