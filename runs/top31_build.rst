@@ -140,4 +140,6 @@ request synchronizer's two flops lost their reset pins, which may account for th
 recorded from top-25, and the top is recorded again only once the rest passes.
 
 The project's own checks on the same database (``CHECKS_TOP_RESULTS`` at ``base/``): flat timing fails 3 of 4
-sessions (func slow setup -131.0 ps, func fast and shift fast hold -4.5 ps, shift slow passes).
+sessions (func slow setup -131.0 ps, func fast and shift fast hold -4.5 ps, shift slow passes). Scan shift passes
+through all 37 chains with the bank's netlist, SLVT is 22.14% of 64,772 cells, the withdrawn shape is absent from
+both levels, and the bank pins keep clear of the M7 straps (nearest wire edge 0.128 um).

@@ -38,15 +38,15 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Bank utilization | 52% | 52.0% routed, at the frozen outline 140.8 x 137.2 um | bank-13, `make bank-utilization` at 35789dd |
 | Vt mix, bank | SLVT at most 35% of cells | 7.13% of 42,865 cells | bank-13, `scripts/check_vt_mix.tcl` at 35789dd |
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-13, `make scan-sim-bank` at 35789dd |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels | release run at e0652c7, `make check-withdrawn-final` |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-31 from its route stage) | `make check-withdrawn-final CHECKS_TOP_RESULTS=.../base` at 35789dd |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
 | Top timing at placement, slow corner | WNS no worse than -47 ps | top-31: -3.5 ps, TNS -0.01 ns; top-27: -13.7 ps (top-24/25: -73.3 ps) | top-31, `make top-final` at 35789dd (runs/top31_build.rst) |
 | Top setup and hold after the clock tree | no negative slack | top-31: setup -73.8 ps, TNS -10.90 ns, hold +11.7 ps with 2,398 hold buffers; after global routing and its repair -32.2 ps at 25 endpoints, hold +12.1 ps; top-27: -98.5 ps after the tree, -16.1 ps after global routing | top-31 at 35789dd, top-27 |
 | Top clock skew over core registers and bank flops | balanced | top-31 after the tree: 113.6 ps at SS, 83.4 ps at FF (top-27: 119.2 and 85.1 ps); bank clock pins within 3.3 ps; worst clock slew 98.5 ps at SS | top-31 clock report |
 | Top routing | no overflow, no router violation | top-31: global routing 0 overflow, detailed routing 0 violations after pass 8 (30,347 after pass 0) | top-31, `make top-final` at 35789dd |
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized (corrected from the first 24,000 and 18,000), ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,722 synthesized and 70,797 routed at the top (top-25), 413,717 routed in all | signoff size and placement figures, bank-13 and top-25 runs |
-| Vt mix, top | SLVT at most 35% of cells | 21.38% of 67,482 cells in the top after its ECO (top-25: 21.64%) | release run at e0652c7, `make vt-mix` |
-| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on the top's ECO netlist with the bank's ECO netlist | release run at e0652c7, `make scan-sim-top` |
+| Vt mix, top | SLVT at most 35% of cells | 22.14% of 64,772 cells in top-31 before its ECO (top-27 after its ECO: 21.38%) | top-31, `scripts/check_vt_mix.tcl` at 35789dd |
+| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-31's routed netlist with the bank's ECO netlist | `make scan-sim-top CHECKS_TOP_RESULTS=.../base` at 35789dd |
 | Top sign-off | SIGNOFF PASS | top-31 from the route stage, before its ECO: SIGNOFF FAIL, 25 checks pass and drc passes in its own run; fails slack (setup -96.7 ps over 312 endpoints at SS, hold -4.5 ps at FF at 6 endpoints), electrical (1,000 slew pins at SS as reported), clocks (clock-pin slew 62.5 ps at TT at 3 pins) and record; top-27 after its ECO: SIGNOFF FAIL, 23 pass (-90.1 ps, 607 slew pins, routing, drc and lvs) | `signoff run signoff/acc_top.toml -D variant=base` at 35789dd, `--only` all checks but drc, and `--only drc`; release run at e0652c7 |
 | Flat timing across the hierarchy | no negative slack | top-31 before its ECO: fails 3 of 4 sessions, setup -131.0 ps (func, slow), hold -4.5 ps (func and shift, fast); top-27 after its ECO: -102.3 ps, -4.7 ps | `make flat-timing CHECKS_TOP_RESULTS=.../base` at 35789dd; release run at e0652c7 |
 
