@@ -84,6 +84,62 @@ foreach net [$block getNets] {
 }
 source $::env(FASTROUTE_TCL)
 
+# CLOCK LEAF SINKS
+# The tree step splits a wide leaf along one axis only, so a part can still hold flops far apart on the other. On
+# top-31 one part's buffer drove three flops 98 to 118 um away, and sign-off read 62.5 ps of clock slew at TT there
+# (limit 60). A flop more than 40 um from its leaf buffer, the span of a part, moves to a sibling buffer (same input
+# net and master) that stands within 10 um of it; the router then routes both nets again.
+set dbu [$block getDbUnitsPerMicron]
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc inst_distance {a b} {
+  lassign [inst_centre $a] ax ay
+  lassign [inst_centre $b] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / $::dbu}]
+}
+set leaf_moves 0
+foreach driver [$block getInsts] {
+  if {![string match clkbuf_* [$driver getName]]} continue
+  set out [$driver findITerm Y]
+  set in [$driver findITerm A]
+  if {$out eq "NULL" || $in eq "NULL" || [$out getNet] eq "NULL" || [$in getNet] eq "NULL"} continue
+  set siblings {}
+  foreach iterm [[$in getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $driver && [$iterm isInputSignal] && [[$other getMaster] getName] eq [[$driver getMaster] getName]} {
+      lappend siblings $other
+    }
+  }
+  foreach iterm [[$out getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$iterm eq $out || [[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} continue
+    set distance [inst_distance $sink $driver]
+    if {$distance <= 40.0} continue
+    set best ""
+    set best_distance 10.0
+    foreach other $siblings {
+      set d [inst_distance $sink $other]
+      if {$d <= $best_distance} {
+        set best $other
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: clock pin of %s stays %.1f um from %s, no sibling buffer within 10 um" [$sink getName] \
+        $distance [$driver getName]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr leaf_moves
+    puts [format "eco: clock pin of %s moves from %s (%.1f um) to %s (%.1f um)" [$sink getName] [$driver getName] \
+      $distance [$best getName] $best_distance]
+  }
+}
+puts "eco: $leaf_moves clock pins moved to a nearer leaf buffer"
+
 # CLOCK TAP BALANCE
 # A tap whose registers arrive more than three quarters of a buffer early gets buffers ahead of its tap buffer. The
 # tree balanced the taps on placement estimates, and on top-23's extraction clktrunk_49_net came 36 to 67 ps early.
