@@ -9,7 +9,9 @@ Rebanked memory map.
 
 The figures below come from the last recorded sign-off runs, top-25 for ``acc_top`` (recorded at commit c956c01) and
 bank-13 for ``acc_bank``, on whose views top-25 was built. Figures that rest on the SRAMs' typical-only views are
-estimates, as the section Caveats explains.
+estimates, as the section Caveats explains. The current top, top-31, is not recorded, since its sign-off run fails
+(run record Both levels built again: bank-13 and top-31, section Top-31 after its ECO), and the figures below have
+not been read again on it.
 
 Outline and pins
 ----------------

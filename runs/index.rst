@@ -633,6 +633,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 8; sign-off drc passed on 562 of 2,806 windows
      - 64,711 in the final report, fill, taps and ties aside
      - 8,323.8 cells
+   * - top-31 ECO
+     - acc_top
+     - 4
+     - ``make top-eco`` at 0ba17be (one round, two clock pins moved to nearer leaf buffers), then ``make signoff-top``:
+       SIGNOFF FAIL, 27 checks passed; fails slack, electrical and record
+     - -27.5 repaired (estimate), -120.7 routed (sign-off, SS)
+     - -8.82 routed
+     - -21.3 routed at FF (55 endpoints)
+     - 0
+     - 0 after pass 8; sign-off drc passed on 562 of 2,806 windows
+     - 67,132 in the Vt count
+     - 8,582.2 cells
 
 Records:
 
@@ -653,7 +665,7 @@ Records:
   the nets across the bank row and the ECO's two rounds.
 - ``release_run.rst``: the release run at e0652c7, its failures and causes, and the stopped first attempt.
 - ``top31_build.rst``: both levels built again from the committed files, bank-13 repeated, top-31 with the bridge
-  reset and dropped-run fixes, and its sign-off before the ECO.
+  reset and dropped-run fixes, its sign-off before the ECO, and its ECO with the sign-off run after it.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:

@@ -143,3 +143,110 @@ The project's own checks on the same database (``CHECKS_TOP_RESULTS`` at ``base/
 sessions (func slow setup -131.0 ps, func fast and shift fast hold -4.5 ps, shift slow passes). Scan shift passes
 through all 37 chains with the bank's netlist, SLVT is 22.14% of 64,772 cells, the withdrawn shape is absent from
 both levels, and the bank pins keep clear of the M7 straps (nearest wire edge 0.128 um).
+
+Top-31 after its ECO
+--------------------
+
+``make top-eco`` at 0ba17be made the ECO's one round on top-31's routed database in 88 minutes on 14 threads (peak
+33.2 GB). Before it, the stage moves a flop whose clock pin lies more than 40 um from its leaf buffer to a sibling
+buffer within 10 um of it (0ba17be): the tree step had split one leaf of tap ``clktrunk_38_net`` along x only, and
+its part 4 drove ``ev_overwrite``, ``u_regs/returns[84]`` and ``u_return/data[206]`` from 98 to 118 um away, where
+sign-off read the clock-pin slew of 62.5 ps at TT. Two flops moved; ``u_return/data[206]`` and ``alloc_rst_n[2]``
+(50.1 um) had no sibling buffer near them and stayed. The ECO's own lines:
+
+.. code-block:: text
+
+   eco: round 1 before: setup -96.7 ps, tns -8745.6 ps, hold -4.5 ps, 1000 slew, 0 capacitance violations
+   eco: 2 clock pins moved to a nearer leaf buffer
+   eco: 0 buffers ahead of early taps
+   eco: round 1 repaired: setup -27.5 ps, tns -363.5 ps, hold 8.0 ps, 1538 slew, 0 capacitance violations
+   eco: 2748 new or resized cells
+   eco: 25 new cells leave the channels
+   eco: 275 drivers of nets across the bank row sized to BUFx16f_ASAP7_75t_R
+   eco: 66553 nets to route again, 4458 of them touched
+   eco: round 1 extracted: setup -120.7 ps, tns -8781.5 ps, hold -21.3 ps, 1702 slew, 0 capacitance violations
+
+Detailed routing took 55 minutes, with 38,538 / 7,898 / 6,223 / 271 / 25 / 5 / 4 / 4 / 0 violations after passes 0
+to 8. The slew counts after the repair are against the ECO's own 270 ps limit.
+
+Sign-off, ``make signoff-top`` at 0ba17be (the views, then ``signoff run signoff/acc_top.toml -j 8``), 76 minutes in all:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 804 s
+           fail slew/func/SS: 496 pins over; worst u_ingest/queue_relay_index[13]$_DFF_P_/D 0.9859 ns (at most 0.32), ...
+           fail slew/func/TT: 352 pins over; ...
+           fail slew/func/FF: 341 pins over; ...
+   FAIL  slack        32 of 39 items passed, 809 s
+           fail setup/func/SS: -0.12074 ns (at least 0), u_bank7/buf_ready to u_ingest/head_batch[6]$_DFFE_PP_/D;
+                224 of 15222 endpoints miss, by 8.822 ns in all
+           fail hold/func/SS: -0.002883 ns (at least 0), ev_overwrite$_SDFF_PN0_/QN to u_regs/overwrite_q$_SDFF_PN0_/D;
+                2 of 15200 endpoints miss, by 0.004097 ns in all
+           fail hold/func/TT: -0.014594 ns ..., 7 of 15200 endpoints miss
+           fail hold/func/FF: -0.021311 ns (at least 0), ev_overwrite$_SDFF_PN0_/QN to u_regs/overwrite_q$_SDFF_PN0_/D;
+                55 of 15200 endpoints miss, by 0.2374 ns in all
+   PASS  clocks       16 of 16 items passed, 1427 s
+   PASS  drc          3 of 3 items passed, 4280 s
+           note: the deck ran on 562 of the die's 2806 windows; --seed draws others
+   FAIL  record       16 of 25 items passed, 0 s
+   SIGNOFF FAIL acc_top (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen,
+     antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-31 after its ECO (this run)
+     - top-31, route stage (run above)
+   * - slack, setup at SS
+     - -120.7 ps, 224 endpoints, -8.82 ns
+     - -96.7 ps, 312 endpoints, -8.75 ns
+   * - slack, hold at FF
+     - -21.3 ps, 55 endpoints, -0.24 ns
+     - -4.5 ps, 6 endpoints
+   * - electrical, slew pins at SS / TT / FF
+     - 496 / 352 / 341
+     - 1,000 (as the report gives it) / 519 / 535
+   * - clocks
+     - passed (16 of 16)
+     - fails clock-pin slew at TT, 62.5 ps at 3 pins
+   * - drc, lvs, routing, crossings, ir, gatesim, rtl, equiv, mutants, bench, coverage, levels, goals and the rest
+     - passed (drc in this run, on 562 of 2,806 windows)
+     - passed (drc in its own run)
+   * - record
+     - fails: latency 11 recorded as 10, cell area 8,582.2 against 8,388.7 um2, excepted endpoints 544 against
+       548, power 273.03 against 267.15 mW, setup, timed endpoints 31,741 against 27,489
+     - fails on the same figures but cell area
+
+What the ECO gained and lost:
+
+- Slew: the pins over the limit fell from 1,000 to 496 at SS. The worst are still the relay registers of ``u_ingest``
+  at the north end of the nets across the bank row (0.99 ns at ``queue_relay_index[13]``), whose drivers the ECO
+  sized to BUFx16f; the nets themselves run 137 um and more down the channels (``top_bank_row_nets``). One failing
+  setup path still crosses the row, ``u_free_queue/in_head_tag[4]`` to ``u_ingest/port_relay_tag[4]`` (-91.2 ps),
+  the worst path before the ECO.
+- Clock: the clocks check passes. The two moved flops no longer hang on a 98 to 118 um leaf wire.
+- Setup: worse by 24 ps. Of the 224 failing endpoints at SS, 109 lie in the allocators (``g_alloc``), fed from the
+  banks' ``place_base`` (``top_allocator_class``); 51 in ``u_ingest``, fed from ``u_bank7`` (the head, skid and slot
+  registers behind ``buf_ready``); 47 in ``u_sched``, fed from the banks (mostly its head and skid request
+  registers); the other 17 are scattered (endpoints counted once, from the run's ``sta.tsv``). The worst path is now the buffer-ready class, ``u_bank7/buf_ready`` into the ingest head
+  (``top_buffer_ready``): 472 ps from the bank's clock pin to the pin, 231 ps over three repeaters to ``u_ingest``,
+  and 423 ps through the five gates that form pop and the buffers to ``head_batch[6]``, against a capture clock
+  88 ps later than the bank's. The ECO's estimate after its repair was -27.5 ps; the full detailed route of all
+  66,553 nets and the extraction gave -120.7 ps, as on top-27, where round 1 went from -42.8 ps estimated to -87.4 ps
+  extracted.
+- Hold: worse, -21.3 ps against -4.5 ps. The worst path starts at ``ev_overwrite``, one of the two flops that the
+  clock step moved: its clock now arrives through ``clkbuf_1_1_0_clktrunk_38_net_part1`` at 428.7 ps at FF, and the
+  capture flop ``u_regs/overwrite_q`` is clocked at 507.9 ps from tap ``clktrunk_12_net``. The ECO timed the moved
+  pins on the source SPEF, which has no wire for them on their new nets, so its hold repair saw the path met (hold
+  +8.0 ps after the repair). The other failing endpoints at FF include the input-port paths from ``ing_data`` into
+  ``u_ingest/entry_data`` (-11.7 ps at ``entry_data[220]``), which the new route moved, and the bank input
+  ``u_bank4/gnt_attr_odd`` (-10.0 ps). Routing every net again costs hold without the move too: top-27's round 1
+  went from +8.1 ps after its repair to -8.3 ps extracted.
+
+The project's own checks on the ECO's databases (``make -k own-checks`` at 0ba17be): flat timing fails all 4
+sessions (func slow: setup -133.0 ps, hold -2.3 ps; func fast and shift fast: hold -21.0 ps; shift slow: hold
+-2.3 ps). Scan shift passes through all 37 chains of the top and the 4 of the bank, SLVT is 21.51% of 67,132 top
+cells and 7.13% of the bank's 42,865, the withdrawn shape is absent from both levels' final netlists and databases,
+the floorplan check and the bank's utilization (52.0%) pass, and the bank pins keep clear of the M7 straps (nearest
+wire edge 0.128 um).

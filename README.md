@@ -8,13 +8,13 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
 **Release 1.0 has not been made, and acc_top is not signed off.** Both levels were built again from the committed
-files at 35789dd (runs/top31_build.rst). The bank repeats bank-13 exactly and gives SIGNOFF PASS with 29 checks. The
-top, top-31, carries the APB bridge's reset fix and dropped-run constraints that follow `RUN_MAX`. It is routed
-with 0 violations but has not been through its ECO. Its sign-off run on the route stage's database, with the DRC deck
-in a run of its own, fails setup by 96.7 ps at SS over 312 endpoints, hold by 4.5 ps at FF at 6 endpoints, and slew
-at up to 1,000 pins, the failures that the ECO is there to mend. The open items stand in `signoff/pending`.
+files (runs/top31_build.rst). The bank repeats bank-13 exactly and gives SIGNOFF PASS with 29 checks (35789dd). The
+top, top-31, carries the APB bridge's reset fix and dropped-run constraints that follow `RUN_MAX`, and has been
+through its ECO. Its sign-off run (`make signoff-top` at 0ba17be) gives SIGNOFF FAIL with 27 checks passed: setup
+misses by 120.7 ps at SS over 224 endpoints, hold by 21.3 ps at FF over 55 endpoints, and slew at 496 pins, and the
+record check fails. DRC, LVS, routing, clocks, crossings and IR pass. The open items stand in `signoff/pending`.
 
-![acc_top routed (top-31 from the route stage, before its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
+![acc_top routed (top-31 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
 
 The outline is the one frozen with the RTL (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze). The RTL was
 frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
@@ -38,17 +38,17 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Bank utilization | 52% | 52.0% routed, at the frozen outline 140.8 x 137.2 um | bank-13, `make bank-utilization` at 35789dd |
 | Vt mix, bank | SLVT at most 35% of cells | 7.13% of 42,865 cells | bank-13, `scripts/check_vt_mix.tcl` at 35789dd |
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-13, `make scan-sim-bank` at 35789dd |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-31 from its route stage) | `make check-withdrawn-final CHECKS_TOP_RESULTS=.../base` at 35789dd |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-31 after its ECO) | `make -k own-checks` at 0ba17be |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
 | Top timing at placement, slow corner | WNS no worse than -47 ps | top-31: -3.5 ps, TNS -0.01 ns; top-27: -13.7 ps (top-24/25: -73.3 ps) | top-31, `make top-final` at 35789dd (runs/top31_build.rst) |
 | Top setup and hold after the clock tree | no negative slack | top-31: setup -73.8 ps, TNS -10.90 ns, hold +11.7 ps with 2,398 hold buffers; after global routing and its repair -32.2 ps at 25 endpoints, hold +12.1 ps; top-27: -98.5 ps after the tree, -16.1 ps after global routing | top-31 at 35789dd, top-27 |
 | Top clock skew over core registers and bank flops | balanced | top-31 after the tree: 113.6 ps at SS, 83.4 ps at FF (top-27: 119.2 and 85.1 ps); bank clock pins within 3.3 ps; worst clock slew 98.5 ps at SS | top-31 clock report |
-| Top routing | no overflow, no router violation | top-31: global routing 0 overflow, detailed routing 0 violations after pass 8 (30,347 after pass 0) | top-31, `make top-final` at 35789dd |
+| Top routing | no overflow, no router violation | top-31: global routing 0 overflow, detailed routing 0 violations after pass 8 (30,347 after pass 0); after the ECO's route of every net again, 0 after pass 8 (38,538 after pass 0) | top-31, `make top-final` at 35789dd and `make top-eco` at 0ba17be |
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized (corrected from the first 24,000 and 18,000), ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,722 synthesized and 70,797 routed at the top (top-25), 413,717 routed in all | signoff size and placement figures, bank-13 and top-25 runs |
-| Vt mix, top | SLVT at most 35% of cells | 22.14% of 64,772 cells in top-31 before its ECO (top-27 after its ECO: 21.38%) | top-31, `scripts/check_vt_mix.tcl` at 35789dd |
-| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-31's routed netlist with the bank's ECO netlist | `make scan-sim-top CHECKS_TOP_RESULTS=.../base` at 35789dd |
-| Top sign-off | SIGNOFF PASS | top-31 from the route stage, before its ECO: SIGNOFF FAIL, 25 checks pass and drc passes in its own run; fails slack (setup -96.7 ps over 312 endpoints at SS, hold -4.5 ps at FF at 6 endpoints), electrical (1,000 slew pins at SS as reported), clocks (clock-pin slew 62.5 ps at TT at 3 pins) and record; top-27 after its ECO: SIGNOFF FAIL, 23 pass (-90.1 ps, 607 slew pins, routing, drc and lvs) | `signoff run signoff/acc_top.toml -D variant=base` at 35789dd, `--only` all checks but drc, and `--only drc`; release run at e0652c7 |
-| Flat timing across the hierarchy | no negative slack | top-31 before its ECO: fails 3 of 4 sessions, setup -131.0 ps (func, slow), hold -4.5 ps (func and shift, fast); top-27 after its ECO: -102.3 ps, -4.7 ps | `make flat-timing CHECKS_TOP_RESULTS=.../base` at 35789dd; release run at e0652c7 |
+| Vt mix, top | SLVT at most 35% of cells | 21.51% of 67,132 cells in top-31 after its ECO (22.14% before it) | top-31, `make -k own-checks` at 0ba17be |
+| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-31's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 0ba17be |
+| Top sign-off | SIGNOFF PASS | top-31 after its ECO: SIGNOFF FAIL, 27 checks pass (drc, lvs, routing, clocks, crossings, ir among them); fails slack (setup -120.7 ps over 224 endpoints at SS, hold -21.3 ps over 55 endpoints at FF), electrical (496 slew pins at SS) and record; the same top before its ECO failed setup by 96.7 ps, hold by 4.5 ps, slew at 1,000 pins and clock-pin slew | `make signoff-top` at 0ba17be; `signoff run signoff/acc_top.toml -D variant=base` at 35789dd (runs/top31_build.rst) |
+| Flat timing across the hierarchy | no negative slack | top-31 after its ECO: fails 4 of 4 sessions, setup -133.0 ps (func, slow), hold -2.3 ps (slow) and -21.0 ps (fast); before its ECO: 3 of 4, -131.0 ps, -4.5 ps | `make -k own-checks` at 0ba17be; `make flat-timing CHECKS_TOP_RESULTS=.../base` at 35789dd |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
@@ -59,9 +59,10 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   sign-off run gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold +6.5 ps. Scan shift, Vt mix and
   utilization pass on the same databases.
 - acc_top: top-31, built at 35789dd with the APB bridge's request synchronizer without reset (cb2684d) and the
-  dropped-run assertion and case analysis derived from `RUN_MAX` (f79939f). It is routed (0 violations), and
-  `make top-eco` has not run on it. Sign-off on the route stage's database fails slack, electrical, clocks and
-  record, and passes drc, lvs, routing, crossings and ir (runs/top31_build.rst).
+  dropped-run assertion and case analysis derived from `RUN_MAX` (f79939f), and taken through its ECO at 0ba17be.
+  Its sign-off run fails slack, electrical and record, and passes drc, lvs, routing, clocks, crossings and ir
+  (runs/top31_build.rst). The ECO halved the slew pins and mended the clock-pin slew, and left setup 24 ps and hold
+  17 ps worse than the route stage's database.
 - Closed at their cause since top-25 (runs/top_closure.rst):
   - The return transport register (c6d43c8, latency 11 of 12, reviewed against the ordering rules as R19). No
     path from the banks into `u_return` fails.
@@ -74,13 +75,14 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
     the system PATH, beside a bank ECO; 646 s at 34374b5 on an idle machine), and the bench takes 32.2 to 33.9 s
     against its 40 s limit.
 - Open, each with its figure and cause in `signoff/pending`:
-  - top-31 has not been through its ECO, so the nets across the bank row (worst setup path
-    `u_free_queue/in_head_tag[4]` to `u_ingest/port_relay_tag[4]`, -96.7 ps) and their slew are not yet mended.
-  - The bank's buffer-ready flag into the ingest head (-90.1 ps on top-27 after its ECO). No attempt has been made.
-  - The bank-to-allocator class (-76.3 ps on top-27 after its ECO). Three restructured searches were worse at
+  - The bank's buffer-ready flag into the ingest head, top-31's worst setup path after its ECO (-120.7 ps at
+    `u_ingest/head_batch[6]`, 51 endpoints). No attempt has been made.
+  - The bank-to-allocator class (109 of top-31's 224 failing endpoints). Three restructured searches were worse at
     placement.
-  - Flat timing fails 3 of 4 sessions on top-31 before its ECO (-131.0 ps setup, -4.5 ps hold at FF).
-  - Clock-pin slew at TT at `u_regs/returns[84]` (62.5 ps against 60 ps) on top-31.
+  - The nets across the bank row: 496 slew pins at SS and one failing path (-91.2 ps) after the ECO.
+  - Hold after the ECO (-21.3 ps at FF, 55 endpoints): the ECO repairs hold on estimated wires and then routes every
+    net again, and it timed the two flops whose clock pins it moved without their new wires.
+  - Flat timing fails 4 of 4 sessions on top-31 after its ECO (-133.0 ps setup, -21.0 ps hold at FF).
 
 ## Using it
 
