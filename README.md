@@ -71,9 +71,9 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   - The ECO works on its own extraction, keeps new cells out of the channels and sizes the drivers of the nets
     across the bank row (dcc5adb). It makes one round since b853a63, because a second round that routes every net
     again ended worse on top-27.
-  - CI runs its steps side by side (10 of 10 steps passed in 1,024 s on a clone of 35789dd with an empty HOME and
-    the system PATH, beside a bank ECO; 646 s at 34374b5 on an idle machine), and the bench takes 32.2 to 33.9 s
-    against its 40 s limit.
+  - CI runs its steps side by side (10 of 10 steps passed in 792 s on a clone of 0ba17be with an empty HOME and a
+    pyenv Python first in PATH; 646 s at 34374b5 on an idle machine), and the bench takes 32.2 to 33.9 s against
+    its 40 s limit. `.ci/run` installs pytest into the Python that make calls (e5a6408).
 - Open, each with its figure and cause in `signoff/pending`:
   - The bank's buffer-ready flag into the ingest head, top-31's worst setup path after its ECO (-120.7 ps at
     `u_ingest/head_batch[6]`, 51 endpoints). No attempt has been made.
