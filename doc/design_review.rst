@@ -127,13 +127,12 @@ fails.
      - A directed run with all four ports on the bank being written, checking every publication against the bound.
    * - R16
      - high
-     - The four ports keep bank 1 busy with reads and four frees of bank 1 are accepted in consecutive cycles. With
-       one write grant in nine cycles, the fourth needs the seventh write grant after the counts clear, at least 54
-       cycles after the first, so a read of its slot accepted 40 cycles after the free returns data, against the
-       32-cycle window that the interface note then gave.
-     - Queued frees that have waited take consecutive write grants, a free in every second one, and the interface note
-       states a window of 96 cycles, above the 57 that the rules give (Attribute compression codec and ring store,
-       section Publication and free bounds).
+     - The four ports keep bank 1 busy with reads and frees of bank 1 are accepted in consecutive cycles. Each free
+       waits for the reads that its counts hold and for the frees ahead of it, up to 57 cycles after its transfer by
+       the scheduler rules, so a read of its slot accepted more than 32 cycles after the free can still return data,
+       against the 32-cycle window that the interface note then gave.
+     - The interface note states a window of 96 cycles, above the 57 that the rules give (Attribute compression codec
+       and ring store, section Publication and free bounds).
      - The same saturated run with four queued frees, reading each slot 97 cycles after its free.
    * - R17
      - high
