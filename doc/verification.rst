@@ -75,8 +75,9 @@ interface note.
      - Banks 0 to 3 are filled with mixed slots. Latency is measured on each port without contention. Raw slots then
        stream into banks 4 to 7 at a beat a cycle, with frees of the oldest, while port K reads bank K every cycle,
        and every return must come exactly at the specified latency (section Figures). All four ports then read random
-       valid slots, and a last phase mixes ingest, frees, random reads and reads of empty slots. Counters and
-       FREE_GRANULES are checked at the end. About 12,000 cycles.
+       valid slots, first with ingest idle and then while raw slots go to all eight banks in turn at a beat a cycle,
+       with frees of the oldest. A last phase mixes ingest, frees, random reads and reads of empty slots. Counters and
+       FREE_GRANULES are checked at the end. About 15,000 cycles.
      - R1, R2, R3, read latency, throughput figures, activity for power
    * - ``+test=raw``
      - Raw slots at full rate into one bank, with frees keeping 16 slots live, and then into all eight banks with a
@@ -212,8 +213,11 @@ against 122, because y had been published as empty and its granules released.
 Figures
 -------
 
-The workload run prints these lines. The conflict-free rates are averaged over 3,000 cycles and the random rate over
-another 3,000.
+The workload run prints these lines. The conflict-free rates are averaged over 3,000 cycles. The random rate is
+averaged over 3,000 cycles with ingest idle and over 3,000 more with ingest at a beat a cycle, and the figure is the
+lower of the two. The run also prints both random rates and the beat rate of the second window on their own lines.
+It fails when either random rate is below 2.5, or when ingest takes fewer than 0.95 beats a cycle in the second
+window.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +236,7 @@ another 3,000.
      - 2.000
    * - ``read_rate_random``
      - 2.5 at least
-     - 3.25
+     - 3.23 (3.25 with ingest idle, 3.23 with ingest at 1.000 beats a cycle)
 
 The raw run also prints ``write_rate_raw_one_bank`` and ``write_rate_raw_all_banks``.
 
@@ -715,4 +719,3 @@ Not tested
   synchronizer has no reset. The crossing list of ``signoff/acc_top.toml`` states the same.
 - The longest read wait at the head of a port (16 cycles) and the free bound (57 cycles) that the plan derives. The
   bench checks that a freed slot returns the error after the 96-cycle window, not these bounds.
-- The random-offset read rate with ingest running. The workload run measures it with ingest idle.

@@ -1206,6 +1206,9 @@
     real read_rate;
     real write_rate;
     real random_rate;
+    real random_idle_rate;
+    real random_ingest_rate;
+    real beat_rate;
     localparam int STEADY_CYCLES = 3000;
     localparam int RANDOM_CYCLES = 3000;
     localparam int MIXED_CYCLES = 3000;
@@ -1266,11 +1269,32 @@
     returns_start = returns_total[0] + returns_total[1] + returns_total[2] + returns_total[3];
     tick(RANDOM_CYCLES);
     returns_now = returns_total[0] + returns_total[1] + returns_total[2] + returns_total[3];
-    random_rate = real'(returns_now - returns_start) / real'(vif.cycle - start);
+    random_idle_rate = real'(returns_now - returns_start) / real'(vif.cycle - start);
+
+    // RANDOM OFFSETS WITH INGEST RUNNING
+    // Raw slots go to all eight banks in turn while the reads go on. Raw is the largest encoding, so it gives the
+    // banks the most write grants for a beat a cycle.
+    ingest_banks = 8'hff;
+    ingest_mode = 1;
+    live_limit = 16;
+    tick(200);
+    start = vif.cycle;
+    beats_start = beats_total;
+    returns_start = returns_total[0] + returns_total[1] + returns_total[2] + returns_total[3];
+    tick(RANDOM_CYCLES);
+    returns_now = returns_total[0] + returns_total[1] + returns_total[2] + returns_total[3];
+    random_ingest_rate = real'(returns_now - returns_start) / real'(vif.cycle - start);
+    beat_rate = real'(beats_total - beats_start) / real'(vif.cycle - start);
     stop_traffic();
     drain();
-    if (random_rate < 2.5)
-      fail($sformatf("read rate at random offsets %0.3f, expected at least 2.5", random_rate));
+    random_rate = (random_ingest_rate < random_idle_rate) ? random_ingest_rate : random_idle_rate;
+    if (random_idle_rate < 2.5)
+      fail($sformatf("read rate at random offsets with ingest idle %0.3f, expected at least 2.5", random_idle_rate));
+    if (random_ingest_rate < 2.5)
+      fail($sformatf("read rate at random offsets with ingest running %0.3f, expected at least 2.5",
+                     random_ingest_rate));
+    if (beat_rate < 0.95)
+      fail($sformatf("ingest took %0.3f beats a cycle during the random reads, expected at least 0.95", beat_rate));
 
     // MIXED TRAFFIC
     ingest_banks = 8'hff;
@@ -1286,6 +1310,9 @@
     check_store("workload");
     check_counters("workload");
 
+    $display("read rate at random offsets with ingest idle %0.3f", random_idle_rate);
+    $display("read rate at random offsets with ingest running %0.3f, ingest %0.3f beats a cycle", random_ingest_rate,
+             beat_rate);
     $display("FIGURE read_rate_conflict_free %0.3f", read_rate);
     $display("FIGURE write_rate_conflict_free %0.3f", write_rate);
     $display("FIGURE read_rate_random %0.3f", random_rate);
