@@ -14,6 +14,8 @@
     "rtl/acc_read.sv",
     "rtl/acc_decode.sv",
     "rtl/acc_bank.sv",
+    "rtl/acc_late_merge.sv",
+    "rtl/acc_late_mux.sv",
     "rtl/acc_ingest.sv",
     "rtl/acc_alloc.sv",
     "rtl/acc_sched.sv",

@@ -31,6 +31,8 @@
     "files": [
       "rtl/acc_sync.sv",
       "rtl/acc_reset_sync.sv",
+      "rtl/acc_late_merge.sv",
+      "rtl/acc_late_mux.sv",
       "rtl/acc_ingest.sv",
       "rtl/acc_alloc.sv",
       "rtl/acc_sched.sv",

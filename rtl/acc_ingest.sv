@@ -101,7 +101,6 @@ module acc_ingest #(
   logic order_break;
   logic [BANKS-1:0] take;                      // the head leaves for bank k
   logic full;
-  logic [1:0] count_next;
   logic [COUNT_W-1:0] beats_next;
 
   assign push = ing_valid & ing_ready;
@@ -173,82 +172,166 @@ module acc_ingest #(
   end
 
   // FIRST-BEAT HOLD
-  // The status of the far banks arrives late, so each bank's flags see only that bank's status,
-  // and the pop is formed from them. A bank's ready flag comes last of all (run top-12 placed
-  // u_bank7/buf_ready 540 um from here, 143 ps short at u_ingest/skid_pair), so it meets flags
-  // that are ready earlier in one gate and then the pop's OR.
-  logic [BANKS-1:0] open_bank;                 // the head may start a slot there, given its ready
+  // The banks' ready flags arrive last, u_bank7/buf_ready after about 540 um of wire. They meet the
+  // earlier terms of the pop and of each take in modules of their own, and the pop and the takes
+  // then select between next states formed without them, so that no flag enters deeper logic.
+  logic [BANKS-1:0] bank_open;                 // the head's bank has a run and is spaced
   logic [BANKS-1:0] continue_bank;             // the head continues its slot there
+  logic open_head;                             // the head may start a slot, given its bank's flags
 
-  assign open_bank = {BANKS{head_valid & !free_pending}} & head_select & run_free & spaced;
+  assign bank_open = head_select & run_free & spaced;
   assign continue_bank = {BANKS{head_valid & same_slot}} & head_select;
-  assign take = continue_bank | (open_bank & buf_ready);
-  assign pop = (|continue_bank) | (|(open_bank & buf_ready));
+  assign open_head = head_valid & !free_pending;
+
+  acc_late_merge #(.WIDTH(BANKS)) u_pop (
+    .sure   (|continue_bank),
+    .enable (open_head),
+    .select (bank_open),
+    .flag   (buf_ready),
+    .grant  (pop)
+  );
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_take
+    acc_late_merge #(.WIDTH(1)) u_take (
+      .sure   (continue_bank[k]),
+      .enable (open_head & bank_open[k]),
+      .select (1'b1),
+      .flag   (buf_ready[k]),
+      .grant  (take[k])
+    );
+  end
 
   assign beats_next = same_slot ? slot_beats + 1'b1 : COUNT_W'(1);
+  assign full = head_valid & skid_valid;
 
-  // PORT BUFFER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (pop) begin
+  // NEXT PORT STATE FOR BOTH POP VALUES
+  typedef struct packed {
+    logic head_valid;
+    logic skid_valid;
+    logic [6:0] head_batch;
+    logic [3:0] head_pair;
+    logic [BANKS-1:0] head_select;
+    logic [6:0] skid_batch;
+    logic [3:0] skid_pair;
+    logic read_pointer;
+    logic ready;
+    logic slot_active;
+    logic [COUNT_W-1:0] slot_beats;
+    logic [10:0] slot_tag;
+    logic [2:0] slot_bank;
+    logic slot_compress;
+    logic slot_provoking_last;
+  } port_state_t;
+
+  port_state_t [1:0] port_next;                // by pop
+  port_state_t port_work;
+  port_state_t port_state;
+  logic popped;
+  logic [1:0] held_next;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      popped = 1'(g);
+
+      port_work.head_valid = head_valid;
+      port_work.skid_valid = skid_valid;
+      if (!rst_n) begin
+        port_work.head_valid = 1'b0;
+        port_work.skid_valid = 1'b0;
+      end else if (popped) begin
         if (skid_valid) begin
-          head_valid <= 1'b1;
-          skid_valid <= push;
+          port_work.head_valid = 1'b1;
+          port_work.skid_valid = push;
         end else begin
-          head_valid <= push;
+          port_work.head_valid = push;
         end
       end else if (push) begin
         if (head_valid) begin
-          skid_valid <= 1'b1;
+          port_work.skid_valid = 1'b1;
         end else begin
-          head_valid <= 1'b1;
+          port_work.head_valid = 1'b1;
         end
       end
+
+      port_work.head_batch = head_batch;
+      port_work.head_pair = head_pair;
+      port_work.head_select = head_select;
+      if (popped && skid_valid) begin
+        port_work.head_batch = skid_batch;
+        port_work.head_pair = skid_pair;
+        for (int k = 0; k < BANKS; k++) begin
+          port_work.head_select[k] = (skid_batch[2:0] == 3'(k));
+        end
+      end else if (push && (popped || !head_valid)) begin
+        port_work.head_batch = ing_batch;
+        port_work.head_pair = ing_pair;
+        for (int k = 0; k < BANKS; k++) begin
+          port_work.head_select[k] = (ing_batch[2:0] == 3'(k));
+        end
+      end
+
+      port_work.skid_batch = skid_batch;
+      port_work.skid_pair = skid_pair;
+      if (push && head_valid && (!popped || skid_valid)) begin
+        port_work.skid_batch = ing_batch;
+        port_work.skid_pair = ing_pair;
+      end
+
+      port_work.read_pointer = rst_n & (read_pointer ^ popped);
+
+      held_next = {1'b0, head_valid} + {1'b0, skid_valid} + {1'b0, push} - {1'b0, popped};
+      port_work.ready = ports_open & rst_n & (held_next <= 2'd1);
+
+      port_work.slot_active = slot_active;
+      port_work.slot_beats = slot_beats;
+      if (!rst_n) begin
+        port_work.slot_active = 1'b0;
+        port_work.slot_beats = '0;
+      end else if (popped) begin
+        port_work.slot_active = (beats_next < COUNT_W'(BATCH));
+        port_work.slot_beats = beats_next;
+      end else if (order_break) begin
+        port_work.slot_active = 1'b0;
+      end
+
+      port_work.slot_tag = popped ? {head_batch, head_pair} : slot_tag;
+      port_work.slot_bank = popped ? head_bank : slot_bank;
+      port_work.slot_compress = (popped && !same_slot) ? ctrl_compress_q : slot_compress;
+      port_work.slot_provoking_last = (popped && !same_slot) ? ctrl_provoking_last_q : slot_provoking_last;
+
+      port_next[g] = port_work;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && skid_valid) begin
-      head_batch <= skid_batch;
-      head_pair <= skid_pair;
-      for (int k = 0; k < BANKS; k++) begin
-        head_select[k] <= (skid_batch[2:0] == 3'(k));
-      end
-    end else if (push && (pop || !head_valid)) begin
-      head_batch <= ing_batch;
-      head_pair <= ing_pair;
-      for (int k = 0; k < BANKS; k++) begin
-        head_select[k] <= (ing_batch[2:0] == 3'(k));
-      end
-    end
+  acc_late_mux #(.WIDTH($bits(port_state_t))) u_port_next (
+    .select     (pop),
+    .when_set   (port_next[1]),
+    .when_clear (port_next[0]),
+    .out        (port_state)
+  );
 
-    if (push && head_valid && (!pop || skid_valid)) begin
-      skid_batch <= ing_batch;
-      skid_pair <= ing_pair;
-    end
+  // PORT BUFFER
+  always_ff @(posedge clk) begin
+    head_valid <= port_state.head_valid;
+    skid_valid <= port_state.skid_valid;
+    head_batch <= port_state.head_batch;
+    head_pair <= port_state.head_pair;
+    head_select <= port_state.head_select;
+    skid_batch <= port_state.skid_batch;
+    skid_pair <= port_state.skid_pair;
   end
 
   // DATA ENTRIES
   // The data sits in two entries with pointers, so that its load enables come from flops and not
   // from the hold decision. A free entry loads the port data every cycle and keeps it with a push.
   // A popped entry is not reloaded before the next cycle, in which the bus register takes it.
-  assign full = head_valid & skid_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-    end else begin
-      if (push) begin
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
+    end else if (push) begin
+      write_pointer <= !write_pointer;
     end
+    read_pointer <= port_state.read_pointer;
     read_pointer_last <= read_pointer;
   end
 
@@ -261,52 +344,75 @@ module acc_ingest #(
   end
 
   // READY
-  always_comb begin
-    count_next = {1'b0, head_valid} + {1'b0, skid_valid} + {1'b0, push} - {1'b0, pop};
-  end
-
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       ing_ready <= 1'b0;
     end else begin
-      ing_ready <= ports_open & rst_n & (count_next <= 2'd1);
+      ing_ready <= port_state.ready;
     end
   end
 
   // SLOT TRACKING
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_active <= 1'b0;
-      slot_beats <= '0;
-    end else if (pop) begin
-      slot_active <= (beats_next < COUNT_W'(BATCH));
-      slot_beats <= beats_next;
-    end else if (order_break) begin
-      slot_active <= 1'b0;
-    end
+    slot_active <= port_state.slot_active;
+    slot_beats <= port_state.slot_beats;
+    slot_tag <= port_state.slot_tag;
+    slot_bank <= port_state.slot_bank;
+    slot_compress <= port_state.slot_compress;
+    slot_provoking_last <= port_state.slot_provoking_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      slot_tag <= {head_batch, head_pair};
-      slot_bank <= head_bank;
-    end
-  end
-
+  // NEXT BANK STATE FOR BOTH TAKE VALUES
   // Consecutive first beats to one bank stay BATCH cycles apart, as after an interrupted slot,
   // so that the allocator status and the bank's buffer count have caught up with the last claim.
+  typedef struct packed {
+    logic bus_valid;
+    logic bus_first;
+    logic [SPACE_W-1:0] spacing;
+    logic spaced;
+  } bank_state_t;
+
+  bank_state_t [BANKS-1:0][1:0] bank_next;     // by take
+  bank_state_t [BANKS-1:0] bank_state;
+  logic taken;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      for (int g = 0; g < 2; g++) begin
+        taken = 1'(g);
+        bank_next[k][g].bus_valid = rst_n & taken;
+        bank_next[k][g].bus_first = rst_n & taken & !same_slot;
+        bank_next[k][g].spacing = spacing[k];
+        bank_next[k][g].spaced = spaced[k];
+        if (!rst_n) begin
+          bank_next[k][g].spacing = '0;
+          bank_next[k][g].spaced = 1'b1;
+        end else if (taken && !same_slot) begin
+          bank_next[k][g].spacing = SPACE_W'(BATCH - 1);
+          bank_next[k][g].spaced = 1'b0;
+        end else if (!spaced[k]) begin
+          bank_next[k][g].spacing = spacing[k] - 1'b1;
+          bank_next[k][g].spaced = (spacing[k] == SPACE_W'(1));
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank_next
+    acc_late_mux #(.WIDTH($bits(bank_state_t))) u_bank_next (
+      .select     (take[k]),
+      .when_set   (bank_next[k][1]),
+      .when_clear (bank_next[k][0]),
+      .out        (bank_state[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
-      if (!rst_n) begin
-        spacing[k] <= '0;
-        spaced[k] <= 1'b1;
-      end else if (take[k] && !same_slot) begin
-        spacing[k] <= SPACE_W'(BATCH - 1);
-        spaced[k] <= 1'b0;
-      end else if (!spaced[k]) begin
-        spacing[k] <= spacing[k] - 1'b1;
-        spaced[k] <= (spacing[k] == SPACE_W'(1));
-      end
+      spacing[k] <= bank_state[k].spacing;
+      spaced[k] <= bank_state[k].spaced;
+      bus_valid[k] <= bank_state[k].bus_valid;
+      bus_first[k] <= bank_state[k].bus_first;
     end
   end
 
@@ -328,23 +434,16 @@ module acc_ingest #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
       if (!rst_n) begin
-        bus_valid[k] <= 1'b0;
-        bus_first[k] <= 1'b0;
         bus_abort[k] <= 1'b0;
       end else begin
-        bus_valid[k] <= take[k];
-        bus_first[k] <= take[k] && !same_slot;
         bus_abort[k] <= order_break && (slot_bank == 3'(k));
       end
     end
   end
 
+
   always_ff @(posedge clk) begin
     beat_index <= {head_batch[6:3], head_pair};
-    if (pop && !same_slot) begin
-      slot_compress <= ctrl_compress_q;
-      slot_provoking_last <= ctrl_provoking_last_q;
-    end
   end
 
   assign bus_index = beat_index;

@@ -59,7 +59,6 @@ module acc_sched (
   logic [BANKS-1:0] do_read;
   logic [BANKS-1:0] free_blocked;
   logic [BANKS-1:0] keep_waiting;
-  logic [PORTS-1:0][1:0] port_held;
 
   assign push = req_valid & req_ready;
 
@@ -98,57 +97,119 @@ module acc_sched (
 
   assign free_take = do_free;
 
+  // PORT GRANTS
+  // The banks' write demand arrives last, from up to 470 um away. It meets the earlier terms of each
+  // port's grant in a module of its own, and the grant then selects between next port states formed
+  // without it.
+  logic [PORTS-1:0] grant_sure;                // whatever the bank's write demand
+  logic [PORTS-1:0][BANKS-1:0] grant_unless_write;
+
   always_comb begin
-    port_grant = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      if (do_read[k]) begin
-        port_grant[pick[k]] = 1'b1;
+    grant_sure = '0;
+    grant_unless_write = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (pick_valid[k] && (pick[k] == 2'(p))) begin
+          if (wait_count[k] < 4'(WAIT_LIMIT)) begin
+            grant_sure[p] = 1'b1;
+          end else begin
+            grant_unless_write[p][k] = !free_valid[k];
+          end
+        end
       end
     end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_grant_port
+    acc_late_merge #(.WIDTH(BANKS)) u_grant (
+      .sure   (grant_sure[p]),
+      .enable (1'b1),
+      .select (grant_unless_write[p]),
+      .flag   (~wr_demand),
+      .grant  (port_grant[p])
+    );
   end
 
   // The free queue takes the requests before this cycle's grant, and counts the grant a cycle later.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_queued[p] = {1'b0, head_valid[p]} + {1'b0, skid_valid[p]} + {1'b0, push[p]};
-      port_held[p] = port_queued[p] - {1'b0, port_grant[p]};
     end
+  end
+
+  // NEXT PORT STATE FOR BOTH GRANT VALUES
+  typedef struct packed {
+    logic head_valid;
+    logic skid_valid;
+    logic [14:0] head_req;
+    logic [14:0] skid_req;
+    logic ready;
+  } port_state_t;
+
+  port_state_t [PORTS-1:0][1:0] port_next;     // by grant
+  port_state_t [PORTS-1:0] port_state;
+  logic granted;
+  logic [1:0] held_next;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        granted = 1'(g);
+
+        port_next[p][g].head_valid = head_valid[p];
+        port_next[p][g].skid_valid = skid_valid[p];
+        if (!rst_n) begin
+          port_next[p][g].head_valid = 1'b0;
+          port_next[p][g].skid_valid = 1'b0;
+        end else if (granted) begin
+          if (skid_valid[p]) begin
+            port_next[p][g].head_valid = 1'b1;
+            port_next[p][g].skid_valid = push[p];
+          end else begin
+            port_next[p][g].head_valid = push[p];
+          end
+        end else if (push[p]) begin
+          if (head_valid[p]) begin
+            port_next[p][g].skid_valid = 1'b1;
+          end else begin
+            port_next[p][g].head_valid = 1'b1;
+          end
+        end
+
+        port_next[p][g].head_req = head_req[p];
+        if (granted && skid_valid[p]) begin
+          port_next[p][g].head_req = skid_req[p];
+        end else if (push[p] && (granted || !head_valid[p])) begin
+          port_next[p][g].head_req = {req_batch[p], req_attr[p], req_vertex[p]};
+        end
+
+        port_next[p][g].skid_req = skid_req[p];
+        if (push[p] && head_valid[p] && (!granted || skid_valid[p])) begin
+          port_next[p][g].skid_req = {req_batch[p], req_attr[p], req_vertex[p]};
+        end
+
+        held_next = port_queued[p] - {1'b0, granted};
+        port_next[p][g].ready = ports_open && rst_n && (held_next <= 2'd1);
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_next
+    acc_late_mux #(.WIDTH($bits(port_state_t))) u_port_next (
+      .select     (port_grant[p]),
+      .when_set   (port_next[p][1]),
+      .when_clear (port_next[p][0]),
+      .out        (port_state[p])
+    );
   end
 
   // PORT BUFFERS
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (!rst_n) begin
-        head_valid[p] <= 1'b0;
-        skid_valid[p] <= 1'b0;
-      end else if (port_grant[p]) begin
-        if (skid_valid[p]) begin
-          head_valid[p] <= 1'b1;
-          skid_valid[p] <= push[p];
-        end else begin
-          head_valid[p] <= push[p];
-        end
-      end else if (push[p]) begin
-        if (head_valid[p]) begin
-          skid_valid[p] <= 1'b1;
-        end else begin
-          head_valid[p] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (port_grant[p] && skid_valid[p]) begin
-        head_req[p] <= skid_req[p];
-      end else if (push[p] && (port_grant[p] || !head_valid[p])) begin
-        head_req[p] <= {req_batch[p], req_attr[p], req_vertex[p]};
-      end
-
-      if (push[p] && head_valid[p] && (!port_grant[p] || skid_valid[p])) begin
-        skid_req[p] <= {req_batch[p], req_attr[p], req_vertex[p]};
-      end
+      head_valid[p] <= port_state[p].head_valid;
+      skid_valid[p] <= port_state[p].skid_valid;
+      head_req[p] <= port_state[p].head_req;
+      skid_req[p] <= port_state[p].skid_req;
     end
   end
 
@@ -157,7 +218,7 @@ module acc_sched (
       req_ready <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        req_ready[p] <= ports_open && rst_n && (port_held[p] <= 2'd1);
+        req_ready[p] <= port_state[p].ready;
       end
     end
   end
