@@ -3,10 +3,11 @@
 # it to the nearest free row. In a trial on the bank's early views, leaf buffers of the register block (channel 0,
 # 10 um wide) stood in the south strip, 50 to 75 um from their flops, and one leaf net ran 75 um from the strip into
 # the channel, with a clock slew of 104 ps at SS at 57 register clock pins; top-22's sign-off run read 84.5 ps at TT
-# there, against 60. Here a leaf net whose flops spread over more than 40 um (width and height) is split along its
-# longer side into parts of at most that size, each with a buffer of the leaf's own type, driven from the leaf
-# buffer's input, at the centre of its flops; a leaf buffer more than 15 um from the centre of its flops moves
-# there. The moved and new buffers are then legalized.
+# there, against 60. Here a leaf net whose flops spread over more than 40 um (width and height) is halved
+# at the median of its longer side, and each half again until every part spans at most that. Each part gets a buffer
+# of the leaf's own type, driven from the leaf buffer's input, at the centre of its flops. A cut along one side only
+# left top-31 with a part whose buffer drove flops 98 to 118 um away. A leaf buffer more than 15 um from the centre
+# of its flops moves there. The moved and new buffers are then legalized.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {40.0 * $dbu}]
@@ -21,6 +22,21 @@ proc leaf_centre {iterms} {
     set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+proc span {points} {
+  set xs [lmap p $points { lindex $p 0 }]
+  set ys [lmap p $points { lindex $p 1 }]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc halve {points limit} {
+  lassign [span $points] width height
+  if {$width + $height <= $limit || [llength $points] < 2} {
+    return [list $points]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set middle [expr {[llength $points] / 2}]
+  return [concat [halve [lrange $points 0 [expr {$middle - 1}]] $limit] [halve [lrange $points $middle end] $limit]]
 }
 proc place_at_centre {inst centre} {
   set box [$inst getBBox]
@@ -63,18 +79,12 @@ foreach leaf $leaves {
     set box [[$iterm getInst] getBBox]
     lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }
-  set xs [lmap p $points { lindex $p 0 }]
-  set ys [lmap p $points { lindex $p 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set parts [expr {int(ceil(($width + $height) / $span_limit))}]
-  if {$parts > 1 && [llength $sinks] >= 2 * $parts} {
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set size [expr {int(ceil([llength $points] / double($parts)))}]
+  lassign [span $points] width height
+  set groups [halve $points $span_limit]
+  if {[llength $groups] > 1} {
+    set parts [llength $groups]
     for {set part 0} {$part < $parts} {incr part} {
-      set group [lmap p [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $p 2 }]
-      if {[llength $group] == 0} { continue }
+      set group [lmap p [lindex $groups $part] { lindex $p 2 }]
       if {$part == 0} {
         place_at_centre $inst [leaf_centre $group]
         continue
