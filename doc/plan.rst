@@ -56,7 +56,10 @@ Structure
      - header and residual access, word and provoking selection, field expansion
 
 SRAMs, clock gates and synchronizers stand behind the wrappers ``acc_res_sram``, ``acc_hdr_sram``,
-``acc_clock_gate``, ``acc_sync`` and ``acc_reset_sync``.
+``acc_clock_gate``, ``acc_sync`` and ``acc_reset_sync``. The banks' ready flags and write demand reach ``acc_ingest``
+and ``acc_sched`` last, up to 560 um from their pins. There they meet the earlier terms in ``acc_late_merge``, and the
+resulting pop or grant selects between next states formed without them in ``acc_late_mux``. Synthesis keeps both as
+modules of their own, so each flag stays one AND-OR and one multiplexer from the registers.
 
 Encoding
 --------

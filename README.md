@@ -26,11 +26,11 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Read latency, every port | 12 cycles at most | 11 on rd0 to rd3 (10 before the return register of c6d43c8) | bench `test=workload`, `signoff run signoff/acc_top.toml --only design,bench` at 26ac8c0 |
 | Read rate, conflict-free offsets | 4.0 a cycle | 4.000 | same run |
 | Write rate, conflict-free offsets | 2.0 vectors a cycle | 2.000 (also 2.000 into one bank and into all banks, `test=raw`) | same run |
-| Read rate, random offsets (all four ports requesting every cycle a vector of a uniformly random VALID slot) | 2.5 a cycle, with ingest idle and with ingest at one beat a cycle | 3.252 with ingest idle; the bench does not yet measure it with ingest at one beat a cycle | same run |
-| Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.5% of branches | same |
-| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run signoff/acc_top.toml --only lock,design,bench,goals,coverage,mutants -j 4` at 551014b |
+| Read rate, random offsets (all four ports requesting every cycle a vector of a uniformly random VALID slot) | 2.5 a cycle, with ingest idle and with ingest at one beat a cycle | 3.229 with ingest at 1.000 beat a cycle, 3.252 with ingest idle | `signoff run signoff/acc_top.toml --only design,bench` at 55cf164 |
+| Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run signoff/acc_bank.toml -j 6` at 35789dd |
+| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run signoff/acc_top.toml --only lock,design,bench,goals,coverage,mutants -j 4` at 55cf164 (goals then fails for want of a die area, which only a placed database gives) |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
-| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30 (90%), 20 of 20 in control logic; survivors 5, 13 and 18 | same run at 551014b |
+| Mutants caught, top draw | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 20 of 20 in control logic; survivors 5, 12, 19 and 20 | same run at 55cf164 |
 | Bank sign-off | SIGNOFF PASS | bank-13 built again from the committed files: SIGNOFF PASS, 29 checks, every recorded figure repeated (record check 23 of 23) | `signoff run signoff/acc_bank.toml -j 6` at 35789dd (runs/top31_build.rst) |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-13: setup +15.7 ps, hold +6.5 ps, the same in the rebuild (bank-12: -1.0, +6.6) | bank-13 at 35789dd |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
