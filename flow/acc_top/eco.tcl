@@ -85,10 +85,10 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 
 # CLOCK LEAF SINKS
-# The tree step splits a wide leaf along one axis only, so a part can still hold flops far apart on the other. On
-# top-31 one part's buffer drove three flops 98 to 118 um away, and sign-off read 62.5 ps of clock slew at TT there
-# (limit 60). A flop more than 40 um from its leaf buffer, the span of a part, moves to a sibling buffer (same input
-# net and master) that stands within 10 um of it; the router then routes both nets again.
+# The tree step halves a wide leaf until each part spans at most 40 um, so a flop further than that from its leaf
+# buffer has moved since the tree was built. Such a flop moves to a sibling buffer (same input net and master) that
+# stands within 10 um of it, and the router then routes both nets again. The round times the moved pin without its new
+# wire, so a move here can hide a hold miss (top-31: -21.3 ps at a moved flop in sign-off).
 set dbu [$block getDbUnitsPerMicron]
 proc inst_centre {inst} {
   set box [$inst getBBox]
