@@ -82,8 +82,9 @@ interface note.
    * - ``+test=raw``
      - Raw slots at full rate into one bank, with frees keeping 16 slots live, and then into all eight banks with a
        free for every slot. Every cycle of the window must carry a beat. Then twelve raw slots go back to back into
-       each bank in turn, which keeps all four of its slot buffers busy.
-     - R1, R2
+       each bank in turn, which keeps all four of its slot buffers busy. No first beat is held there, so every cycle
+       from the first beat of bank 0 to the last beat of bank 7 must carry a beat.
+     - R1, R2, a beat a cycle into each bank
    * - ``+test=order``
      - A free racing 60 reads of its slot (data before the free, error after the window, no data after an error), reads
        on all four ports in the cycle of the free, a free that must wait for a read held in its port behind a read of a
@@ -312,7 +313,7 @@ The four-state check did not build on c6d43c8. Icarus 13.0 rejected the merge lo
 index expressions must be constant here``). The merge now reads the selects through a transposed copy, and the
 four-state check passes on it (``make xcheck``). The coverage figures below were taken on the RTL of d3dd9fb, before
 the later changes to ``acc_alloc``, ``acc_apb_bridge``, ``acc_ingest``, ``acc_regs`` and ``acc_top``, and have not
-been taken again. The mutant figures were last taken on c6d43c8.
+been taken again. The mutant figures were last taken on 928de49.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +482,9 @@ RTL of its draw. A mutant proved equivalent is replaced by another and not count
    * - with the shorter waits and reads of the section Run time (RTL of c6d43c8)
      - 27 caught
      - 20 caught
+   * - with the burst check of the raw run (RTL of 928de49)
+     - 27 caught
+     - 20 caught
 
 Both bars are met on ed104b7, where the report gives:
 
@@ -494,6 +498,31 @@ shorter waits and reads, it gives them again. The survivors are 5 and 18 as befo
 provoking_last register of one half of ``acc_top`` at every beat, the same effect as 13 before. Mutant 99 of this
 draw, a count of the last free queue entry of bank 7, is caught by the full run. We did not run the earlier bench on
 c6d43c8 for comparison.
+
+On 928de49, where the pop and the takes of ``acc_ingest`` select between next states in ``acc_late_mux``, mutant 19
+survived. It holds bit 1 of the next state of bank 3 at 1 whenever bank 3 takes the head beat, and at ``BATCH`` = 4 that
+bit is the low bit of the first-beat spacing count. While the later beats of a slot go to bank 3, the count then stays
+at 3 instead of counting down. The next first beat to bank 3 leaves the port register 7 cycles after the last one
+instead of 4, and ``ing_ready`` is low for 3 cycles behind it. Slots back to back into bank 3 therefore take 7 cycles
+each. The raw run checked the rate into one bank in bank 2 alone. With the mutant made by hand in a copy of
+``acc_ingest.sv``, all twelve runs of that bench passed.
+
+The raw run now requires a beat in every cycle of the burst into each bank (section Runs). This adds no cycles, and
+the raw run still takes 5,681 cycles of ``clk``. With the hand-made mutant, the bench check
+(``signoff run signoff/acc_top.toml --only design,bench``) fails in the raw run alone with ``raw burst into bank 3
+took 81 cycles for 48 beats``. The same change made for bank 0 and for bank 7 fails it with the same line for that
+bank. The unchanged RTL passes all twelve runs with the figures unchanged. The mutant check on 928de49 then gives:
+
+.. code-block:: text
+
+   all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+Mutant 19 is caught by the raw run. The survivors are 5 and 20, the two synchronizer stages without reset that were 5
+and 18 on c6d43c8, and 12, which loads the provoking_last register of a half of ``acc_top`` in every cycle instead of
+only with a beat for that half. By our reading of the RTL it is unobservable: a bank reads that register only in the
+cycle after a beat for it, and both versions load it at the edge of that beat from the same slot register. We have
+not simulated it.
 
 The draw on 6760e05 left six survivors. Mutants 11 and 94, which survived on b18f0fb, were caught on 6760e05 by the
 regs and ctrl runs. We traced each survivor and added the tests below.

@@ -1339,17 +1339,35 @@
   endtask
 
   task test_raw();
+    int burst [8][12];
+    int span;
+    int gap;
     watchdog_cycles = 20000;
     measure_raw(8'h04, 16, "write_rate_raw_one_bank");
     settle();
     measure_raw(8'hff, 6, "write_rate_raw_all_banks");
 
     // FULL-RATE BURST INTO EACH BANK
-    // Twelve raw slots back to back keep all four slot buffers of the bank busy.
+    // Twelve raw slots back to back keep all four slot buffers of the bank busy. The buffers cover a beat a cycle and
+    // the bank has room, so no first beat is held and every cycle from the first beat of bank 0 to the last beat of
+    // bank 7 must carry a beat.
     settle();
     for (int b = 0; b < 8; b++)
-      for (int i = 0; i < 12; i++)
-        push_slot(fresh_slot(b), KIND_RAW);
+      for (int i = 0; i < 12; i++) begin
+        burst[b][i] = fresh_slot(b);
+        push_slot(burst[b][i], KIND_RAW);
+      end
+    wait_ingest();
+    for (int b = 0; b < 8; b++) begin
+      span = last_beat_of(burst[b][11]) - ingest_first_cycle[burst[b][0]] + 1;
+      if (span != 12 * BATCH)
+        fail($sformatf("raw burst into bank %0d took %0d cycles for %0d beats", b, span, 12 * BATCH));
+      if (b > 0) begin
+        gap = ingest_first_cycle[burst[b][0]] - last_beat_of(burst[b - 1][11]);
+        if (gap != 1)
+          fail($sformatf("raw burst into bank %0d started %0d cycles after the last beat of bank %0d", b, gap, b - 1));
+      end
+    end
     check_store("raw");
     check_counters("raw");
   endtask

@@ -30,7 +30,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run signoff/acc_bank.toml -j 6` at 35789dd |
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run signoff/acc_top.toml --only lock,design,bench,goals,coverage,mutants -j 4` at 55cf164 (goals then fails for want of a die area, which only a placed database gives) |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
-| Mutants caught, top draw | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 20 of 20 in control logic; survivors 5, 12, 19 and 20 | same run at 55cf164 |
+| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30 (90%), 20 of 20 in control logic; survivors 5, 12 and 20 (19 caught by the raw run's burst check; 26 of 30 before it) | `signoff run signoff/acc_top.toml --only mutants -j 4` on the RTL of 928de49 with the bench of the next commit |
 | Bank sign-off | SIGNOFF PASS | bank-13 built again from the committed files: SIGNOFF PASS, 29 checks, every recorded figure repeated (record check 23 of 23) | `signoff run signoff/acc_bank.toml -j 6` at 35789dd (runs/top31_build.rst) |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-13: setup +15.7 ps, hold +6.5 ps, the same in the rebuild (bank-12: -1.0, +6.6) | bank-13 at 35789dd |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
