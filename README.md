@@ -40,10 +40,10 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-13, `make scan-sim-bank` at 35789dd |
 | Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-31 after its ECO) | `make -k own-checks` at 0ba17be |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
-| Top timing at placement, slow corner | WNS no worse than -47 ps | top-31: -3.5 ps, TNS -0.01 ns; top-27: -13.7 ps (top-24/25: -73.3 ps) | top-31, `make top-final` at 35789dd (runs/top31_build.rst) |
-| Top setup and hold after the clock tree | no negative slack | top-31: setup -73.8 ps, TNS -10.90 ns, hold +11.7 ps with 2,398 hold buffers; after global routing and its repair -32.2 ps at 25 endpoints, hold +12.1 ps; top-27: -98.5 ps after the tree, -16.1 ps after global routing | top-31 at 35789dd, top-27 |
-| Top clock skew over core registers and bank flops | balanced | top-31 after the tree: 113.6 ps at SS, 83.4 ps at FF (top-27: 119.2 and 85.1 ps); bank clock pins within 3.3 ps; worst clock slew 98.5 ps at SS | top-31 clock report |
-| Top routing | no overflow, no router violation | top-31: global routing 0 overflow, detailed routing 0 violations after pass 8 (30,347 after pass 0); after the ECO's route of every net again, 0 after pass 8 (38,538 after pass 0) | top-31, `make top-final` at 35789dd and `make top-eco` at 0ba17be |
+| Top timing at placement, slow corner | WNS no worse than -47 ps | top-32: -1.2 ps, TNS 0.00 ns; top-31: -3.5 ps; top-27: -13.7 ps (top-24/25: -73.3 ps) | top-32, `make top-final TOP_WORK=...` at 55cf164 (runs/top32_build.rst) |
+| Top setup and hold after the clock tree | no negative slack | top-32: setup -0.1 ps, hold +11.6 ps with 780 hold buffers; after global routing and its repair -5.0 ps at 2 endpoints; top-31: -73.8 ps, TNS -10.90 ns, 2,398 hold buffers, -32.2 ps after global routing | top-32 at 55cf164, top-31 at 35789dd |
+| Top clock skew over core registers and bank flops | balanced | top-32 after the tree: 112.9 ps at SS, 83.4 ps at FF (top-31: 113.6 and 83.4 ps); bank clock pins within 3.3 ps; worst clock slew 60.8 ps at SS (top-31: 98.5 ps) | top-32 clock report |
+| Top routing | no overflow, no router violation | top-32: global routing 0 overflow, detailed routing 0 violations after pass 8 (37,280 after pass 0); after the ECO's route of every net again, 0 after pass 6 (38,368 after pass 0) | top-32, `make top-final` at 55cf164 and `make top-eco` at 5c8d0d4 |
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized (corrected from the first 24,000 and 18,000), ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,722 synthesized and 70,797 routed at the top (top-25), 413,717 routed in all | signoff size and placement figures, bank-13 and top-25 runs |
 | Vt mix, top | SLVT at most 35% of cells | 21.51% of 67,132 cells in top-31 after its ECO (22.14% before it) | top-31, `make -k own-checks` at 0ba17be |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-31's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 0ba17be |
