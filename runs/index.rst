@@ -645,6 +645,29 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 8; sign-off drc passed on 562 of 2,806 windows
      - 67,132 in the Vt count
      - 8,582.2 cells
+   * - top-32
+     - acc_top
+     - 4
+     - ``make top-final`` at 55cf164 (late flags selected last in ``acc_ingest`` and ``acc_sched``, clock leaves halved
+       to 40 um), in a work folder of its own
+     - -1.2 placed, -0.1 after the tree, -5.0 after global routing, -68.9 routed (flow's extraction, SS)
+     - 0.00 placed, 0.00 after the tree, -3.02 routed
+     - +11.6 after the tree (780 hold buffers), -11.0 routed at FF
+     - 0
+     - 0 after pass 8
+     - 56,660 synthesized
+     - 6,778 at synthesis
+   * - top-32 ECO
+     - acc_top
+     - 4
+     - ``make top-eco`` at 5c8d0d4 (one round, no clock pin moved), then sign-off below
+     - -6.3 repaired (estimate), -46.6 routed (flow's extraction, SS)
+     - -2.09 routed
+     - +8.0 repaired, -10.9 routed at FF
+     - 0
+     - 0 after pass 6
+     - not counted
+     - not read
 
 Records:
 
@@ -666,6 +689,8 @@ Records:
 - ``release_run.rst``: the release run at e0652c7, its failures and causes, and the stopped first attempt.
 - ``top31_build.rst``: both levels built again from the committed files, bank-13 repeated, top-31 with the bridge
   reset and dropped-run fixes, its sign-off before the ECO, and its ECO with the sign-off run after it.
+- ``top32_build.rst``: top-32, the banks' late flags selected last and the clock leaves halved, through its ECO and
+  the sign-off run after it.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
@@ -703,3 +728,6 @@ the commit that added it:
    * - ``top27_eco_touched_nets.patch``
      - applied as fb76675 and c02c6ff, reverted by 868f2ab
      - ``top_closure.rst``
+   * - ``late_select_equiv.sh``
+     - 928de49 (proves the RTL of each later commit against 84ac002)
+     - ``top32_build.rst``

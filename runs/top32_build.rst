@@ -108,3 +108,74 @@ and slot registers (-34.2 to -29.0 ps), ``u_free_queue/entry_counts[7]`` (-33.3 
 (-28.4 ps) and ``half_data[376]`` (-28.2 ps). Hold misses by up to 10.9 ps at ``u_regs/error[0]``, and by 5.4 ps and
 less into ``u_ingest/entry_data`` from ``ing_data``. Top-31's same round gave -120.7 ps, TNS -8,781.5 ps and hold
 -21.3 ps.
+
+Sign-off after the ECO
+----------------------
+
+The DRC deck takes most of a full sign-off run at the top, so this run leaves it out: ``make top-views`` and then
+``signoff run signoff/acc_top.toml -j 8`` with every other check (``--only``), on the ECO's database of 5c8d0d4.
+It is not a full sign-off run. It ends ``SIGNOFF FAIL acc_top (not signed off): 25 passed; failed: slack,
+electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc``. The failing checks:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 847 s
+           fail slew/func/SS: 374 pins over; worst u_ingest/queue_relay_index[50]$_DFF_P_/D 0.8858 ns (at most 0.32), ...
+           fail slew/func/TT: 303 pins over; ...
+           fail slew/func/FF: 294 pins over; ...
+   FAIL  slack        34 of 39 items passed, 849 s
+           fail setup/func/SS: -0.059834 ns (at least 0), free_batch[0] to u_ingest/recent_tag[4]$_DFF_P_/D; 129 of
+                15228 endpoints miss, by 2.107 ns in all
+           fail hold/func/TT: -0.003952 ns (at least 0), u_regs/overwrite_q$_SDFF_PN0_/QN to u_regs/error[0]$_SDFF_PN0_/D;
+                2 of 15206 endpoints miss
+           fail hold/func/FF: -0.010937 ns (at least 0), u_regs/overwrite_q$_SDFF_PN0_/QN to u_regs/error[0]$_SDFF_PN0_/D;
+                4 of 15206 endpoints miss, by 0.02427 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-32 after its ECO (this run, no drc)
+     - top-31 after its ECO (``make signoff-top`` at 0ba17be)
+   * - slack, setup at SS
+     - -59.8 ps, 129 endpoints, -2.11 ns
+     - -120.7 ps, 224 endpoints, -8.82 ns
+   * - slack, hold at FF
+     - -10.9 ps, 4 endpoints
+     - -21.3 ps, 55 endpoints
+   * - electrical, slew pins at SS / TT / FF
+     - 374 / 303 / 294
+     - 496 / 352 / 341
+   * - clocks
+     - passed (16 of 16)
+     - passed (16 of 16)
+   * - drc
+     - not run
+     - passed on 562 of 2,806 windows
+   * - levels
+     - fails: the bank's report predates the changes to ``acc_ingest`` and ``acc_sched``, which the bank's bench
+       simulates (see below)
+     - passed
+   * - record
+     - fails: latency 11 recorded as 10, cell area 8,620.4 against 8,388.7 um2, excepted endpoints 544 against 548,
+       power 275.59 against 267.15 mW, timed endpoints 31,753 against 27,489 (all recorded from top-25)
+     - failed on the same figures
+   * - lvs, routing, crossings, equiv, gatesim, mutants, ir, sdc, constrained, goals and the rest
+     - passed (25 checks in all)
+     - passed (27 checks in all, drc among them)
+
+The failing setup endpoints at SS, counted once each from the run's ``sta.tsv``:
+
+- 51 in the ingest head, skid and slot registers, now from ``g_alloc[0].u_alloc/run_free`` (worst -34.2 ps at
+  ``u_ingest/skid_pair[1]``). The allocator's status flag enters the pop as an early term, ahead of
+  ``acc_late_merge``, and on the ECO's routes it came last. No path from ``buf_ready`` fails.
+- 43 in the allocators, from the banks' ``place_base`` (worst -28.4 ps at ``g_alloc[3].u_alloc/free_map[92]``;
+  top-31: 109).
+- 21 from ``u_sched``'s request registers into ``u_free_queue``'s per-port counts (worst -33.3 ps at
+  ``entry_counts[7]``).
+- 6 in ``half_data``, from the ingest's read pointer and beat flags (worst -28.2 ps).
+- 4 in ``u_sched`` from ``u_bank7`` and 4 others, among them the worst path: the free port's input ``free_batch[0]``
+  into ``u_ingest/recent_tag[4]`` (-59.8 ps).
+
+Hold misses at four endpoints in ``u_regs``, the worst from ``overwrite_q`` to ``error[0]`` (-10.9 ps at FF). The
+project's own checks (flat timing, scan shift, Vt mix, withdrawn shape) were not run on top-32.

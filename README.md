@@ -7,14 +7,15 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 `fakeram7_256x32` header macro, on ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C). The residual store is rebanked from
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
-**Release 1.0 has not been made, and acc_top is not signed off.** Both levels were built again from the committed
-files (runs/top31_build.rst). The bank repeats bank-13 exactly and gives SIGNOFF PASS with 29 checks (35789dd). The
-top, top-31, carries the APB bridge's reset fix and dropped-run constraints that follow `RUN_MAX`, and has been
-through its ECO. Its sign-off run (`make signoff-top` at 0ba17be) gives SIGNOFF FAIL with 27 checks passed: setup
-misses by 120.7 ps at SS over 224 endpoints, hold by 21.3 ps at FF over 55 endpoints, and slew at 496 pins, and the
-record check fails. DRC, LVS, routing, clocks, crossings and IR pass. The open items stand in `signoff/pending`.
+**Release 1.0 has not been made, and acc_top is not signed off.** The bank, bank-13, gives SIGNOFF PASS with 29
+checks (35789dd, runs/top31_build.rst). The top, top-32, selects the banks' late flags last in `acc_ingest` and
+`acc_sched` and halves wide clock leaves in the tree step (runs/top32_build.rst). After its ECO, a sign-off run
+without the DRC deck (at 5c8d0d4's layout) fails slack and electrical: setup misses by 59.8 ps at SS over 129
+endpoints (TNS -2.11 ns; top-31: -120.7 ps over 224, -8.82 ns), hold by 10.9 ps at FF over 4 endpoints (top-31:
+-21.3 ps over 55), and slew at 374 pins (top-31: 496). Clocks, LVS, crossings, equivalence, gate-level simulation,
+mutants and the other checks that ran pass. The open items stand in `signoff/pending`.
 
-![acc_top routed (top-31 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
+![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
 
 The outline is the one frozen with the RTL (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze). The RTL was
 frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
@@ -47,7 +48,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized (corrected from the first 24,000 and 18,000), ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,722 synthesized and 70,797 routed at the top (top-25), 413,717 routed in all | signoff size and placement figures, bank-13 and top-25 runs |
 | Vt mix, top | SLVT at most 35% of cells | 21.51% of 67,132 cells in top-31 after its ECO (22.14% before it) | top-31, `make -k own-checks` at 0ba17be |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-31's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 0ba17be |
-| Top sign-off | SIGNOFF PASS | top-31 after its ECO: SIGNOFF FAIL, 27 checks pass (drc, lvs, routing, clocks, crossings, ir among them); fails slack (setup -120.7 ps over 224 endpoints at SS, hold -21.3 ps over 55 endpoints at FF), electrical (496 slew pins at SS) and record; the same top before its ECO failed setup by 96.7 ps, hold by 4.5 ps, slew at 1,000 pins and clock-pin slew | `make signoff-top` at 0ba17be; `signoff run signoff/acc_top.toml -D variant=base` at 35789dd (runs/top31_build.rst) |
+| Top sign-off | SIGNOFF PASS | top-32 after its ECO, run without the DRC deck: fails slack (setup -59.8 ps over 129 endpoints at SS, hold -10.9 ps over 4 endpoints at FF) and electrical (374 slew pins at SS); clocks, lvs, crossings, equiv, gatesim and mutants pass; top-31 after its ECO failed setup by 120.7 ps, hold by 21.3 ps and slew at 496 pins, with drc passing in the full run | `make top-views`, then `signoff run signoff/acc_top.toml -j 8` with every check but drc, on 5c8d0d4's layout (runs/top32_build.rst); `make signoff-top` at 0ba17be for top-31 |
 | Flat timing across the hierarchy | no negative slack | top-31 after its ECO: fails 4 of 4 sessions, setup -133.0 ps (func, slow), hold -2.3 ps (slow) and -21.0 ps (fast); before its ECO: 3 of 4, -131.0 ps, -4.5 ps | `make -k own-checks` at 0ba17be; `make flat-timing CHECKS_TOP_RESULTS=.../base` at 35789dd |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
@@ -58,11 +59,12 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_bank: bank-13, built at d9082c4 and built again from the committed files at 35789dd with the same figures. Its
   sign-off run gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold +6.5 ps. Scan shift, Vt mix and
   utilization pass on the same databases.
-- acc_top: top-31, built at 35789dd with the APB bridge's request synchronizer without reset (cb2684d) and the
-  dropped-run assertion and case analysis derived from `RUN_MAX` (f79939f), and taken through its ECO at 0ba17be.
-  Its sign-off run fails slack, electrical and record, and passes drc, lvs, routing, clocks, crossings and ir
-  (runs/top31_build.rst). The ECO halved the slew pins and mended the clock-pin slew, and left setup 24 ps and hold
-  17 ps worse than the route stage's database.
+- acc_top: top-32, built at 55cf164 and taken through its ECO at 5c8d0d4. The banks' ready flags and write demand
+  meet the early terms in `acc_late_merge` and select between next states in `acc_late_mux` (928de49), and the tree
+  step halves a clock leaf until every part spans at most 40 um (55cf164). The route stage came out at -68.9 ps with
+  13 failing setup endpoints (top-31: -96.7 ps, 312), and the ECO at -46.6 ps on its own extraction. Its sign-off run
+  without the DRC deck fails slack and electrical (runs/top32_build.rst). The project's own checks (flat timing, scan
+  shift, Vt mix) have not been run on top-32; their figures below are top-31's.
 - Closed at their cause since top-25 (runs/top_closure.rst):
   - The return transport register (c6d43c8, latency 11 of 12, reviewed against the ordering rules as R19). No
     path from the banks into `u_return` fails.
@@ -72,17 +74,22 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
     across the bank row (dcc5adb). It makes one round since b853a63, because a second round that routes every net
     again ended worse on top-27.
   - CI runs its steps side by side (10 of 10 steps passed in 792 s on a clone of 0ba17be with an empty HOME and a
-    pyenv Python first in PATH; 646 s at 34374b5 on an idle machine), and the bench takes 32.2 to 33.9 s against
-    its 40 s limit. `.ci/run` installs pytest into the Python that make calls (e5a6408).
+    pyenv Python first in PATH; 646 s at 34374b5 on an idle machine). The bench took 36.3 to 37.2 s beside the
+    layout runs at 55cf164, against its 40 s limit. `.ci/run` installs pytest into the Python that make calls
+    (e5a6408).
 - Open, each with its figure and cause in `signoff/pending`:
-  - The bank's buffer-ready flag into the ingest head, top-31's worst setup path after its ECO (-120.7 ps at
-    `u_ingest/head_batch[6]`, 51 endpoints). No attempt has been made.
-  - The bank-to-allocator class (109 of top-31's 224 failing endpoints). Three restructured searches were worse at
-    placement.
-  - The nets across the bank row: 496 slew pins at SS and one failing path (-91.2 ps) after the ECO.
-  - Hold after the ECO (-21.3 ps at FF, 55 endpoints): the ECO repairs hold on estimated wires and then routes every
-    net again, and it timed the two flops whose clock pins it moved without their new wires.
-  - Flat timing fails 4 of 4 sessions on top-31 after its ECO (-133.0 ps setup, -21.0 ps hold at FF).
+  - The ingest head: no path behind `buf_ready` failed on top-32's route stage, but after the ECO, which routes
+    every net again, 51 endpoints of the head, skid and slot registers miss by up to 34.2 ps, now from the
+    allocator's `run_free` of bank 0, which enters the pop as an early term.
+  - The bank-to-allocator class (43 of top-32's 129 failing endpoints, worst -28.4 ps). Three restructured searches
+    were worse at placement.
+  - The scheduler's request registers into the free queue's counts (21 endpoints, -33.3 ps) and the free port's
+    `free_batch` into `u_ingest/recent_tag` (-59.8 ps, the worst path).
+  - The nets across the bank row: 374 slew pins at SS after the ECO, worst 0.89 ns at the relay registers of
+    `u_ingest`.
+  - Hold after the ECO: -10.9 ps at FF at 4 endpoints in `u_regs`.
+  - Flat timing fails 4 of 4 sessions on top-31 after its ECO (-133.0 ps setup, -21.0 ps hold at FF); not run on
+    top-32.
 
 ## Using it
 
