@@ -153,8 +153,8 @@ electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults; no
      - not run
      - passed on 562 of 2,806 windows
    * - levels
-     - fails: the bank's report predates the changes to ``acc_ingest`` and ``acc_sched``, which the bank's bench
-       simulates (see below)
+     - failed in this run: the bank's report predated the changes to ``acc_ingest`` and ``acc_sched``, which the
+       bank's bench simulates; passed once the bank was signed off again (below)
      - passed
    * - record
      - fails: latency 11 recorded as 10, cell area 8,620.4 against 8,388.7 um2, excepted endpoints 544 against 548,
@@ -179,3 +179,8 @@ The failing setup endpoints at SS, counted once each from the run's ``sta.tsv``:
 
 Hold misses at four endpoints in ``u_regs``, the worst from ``overwrite_q`` to ``error[0]`` (-10.9 ps at FF). The
 project's own checks (flat timing, scan shift, Vt mix, withdrawn shape) were not run on top-32.
+
+The bank was then signed off again on its unchanged databases with the new top-level modules in its bench (``make
+signoff-bank`` at fccfb4f, 1,030 s): ``SIGNOFF PASS acc_bank: 29 passed``, record 23 of 23 (the random read rate
+now 3.229 against 3.252 recorded, inside its tolerance). ``signoff run signoff/acc_top.toml --only levels`` then
+passes, so top-32 fails slack, electrical and record.

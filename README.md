@@ -8,12 +8,13 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
 **Release 1.0 has not been made, and acc_top is not signed off.** The bank, bank-13, gives SIGNOFF PASS with 29
-checks (35789dd, runs/top31_build.rst). The top, top-32, selects the banks' late flags last in `acc_ingest` and
+checks (`make signoff-bank` at fccfb4f, with the new top-level modules in its bench; runs/top32_build.rst). The top, top-32, selects the banks' late flags last in `acc_ingest` and
 `acc_sched` and halves wide clock leaves in the tree step (runs/top32_build.rst). After its ECO, a sign-off run
 without the DRC deck (at 5c8d0d4's layout) fails slack and electrical: setup misses by 59.8 ps at SS over 129
 endpoints (TNS -2.11 ns; top-31: -120.7 ps over 224, -8.82 ns), hold by 10.9 ps at FF over 4 endpoints (top-31:
 -21.3 ps over 55), and slew at 374 pins (top-31: 496). Clocks, LVS, crossings, equivalence, gate-level simulation,
-mutants and the other checks that ran pass. The open items stand in `signoff/pending`.
+mutants and the other checks that ran pass, and levels passes once the bank is signed off again. The record check
+fails on figures recorded from top-25. The open items stand in `signoff/pending`.
 
 ![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
 
@@ -32,7 +33,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run signoff/acc_top.toml --only lock,design,bench,goals,coverage,mutants -j 4` at 55cf164 (goals then fails for want of a die area, which only a placed database gives) |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
 | Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30 (90%), 20 of 20 in control logic; survivors 5, 12 and 20 (19 caught by the raw run's burst check; 26 of 30 before it) | `signoff run signoff/acc_top.toml --only mutants -j 4` on the RTL of 928de49 with the bench of the next commit |
-| Bank sign-off | SIGNOFF PASS | bank-13 built again from the committed files: SIGNOFF PASS, 29 checks, every recorded figure repeated (record check 23 of 23) | `signoff run signoff/acc_bank.toml -j 6` at 35789dd (runs/top31_build.rst) |
+| Bank sign-off | SIGNOFF PASS | bank-13: SIGNOFF PASS, 29 checks, record 23 of 23, on its unchanged databases with the top-level modules of 928de49 and the bench of ed11a9a | `make signoff-bank` at fccfb4f (runs/top32_build.rst); first repeated from the committed files at 35789dd (runs/top31_build.rst) |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-13: setup +15.7 ps, hold +6.5 ps, the same in the rebuild (bank-12: -1.0, +6.6) | bank-13 at 35789dd |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
 | Bank DRC, LVS | no class of error beyond a stock block's | passed (no LVS deck for ASAP7: metal traced to pins) | bank-10, sign-off run |
@@ -57,7 +58,8 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 ## Status
 
 - acc_bank: bank-13, built at d9082c4 and built again from the committed files at 35789dd with the same figures. Its
-  sign-off run gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold +6.5 ps. Scan shift, Vt mix and
+  sign-off run gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold +6.5 ps, again at fccfb4f with the new
+  top-level modules in its bench. Scan shift, Vt mix and
   utilization pass on the same databases.
 - acc_top: top-32, built at 55cf164 and taken through its ECO at 5c8d0d4. The banks' ready flags and write demand
   meet the early terms in `acc_late_merge` and select between next states in `acc_late_mux` (928de49), and the tree
@@ -73,8 +75,8 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   - The ECO works on its own extraction, keeps new cells out of the channels and sizes the drivers of the nets
     across the bank row (dcc5adb). It makes one round since b853a63, because a second round that routes every net
     again ended worse on top-27.
-  - CI runs its steps side by side (10 of 10 steps passed in 792 s on a clone of 0ba17be with an empty HOME and a
-    pyenv Python first in PATH; 646 s at 34374b5 on an idle machine). The bench took 36.3 to 37.2 s beside the
+  - CI runs its steps side by side (10 of 10 steps passed in 1,045 s on a clone of fccfb4f with an empty HOME and a
+    pyenv Python first in PATH, beside the bank's sign-off run; 646 s at 34374b5 on an idle machine). The bench took 36.3 to 37.2 s beside the
     layout runs at 55cf164, against its 40 s limit. `.ci/run` installs pytest into the Python that make calls
     (e5a6408).
 - Open, each with its figure and cause in `signoff/pending`:
