@@ -66,7 +66,7 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   step halves a clock leaf until every part spans at most 40 um (55cf164). The route stage came out at -68.9 ps with
   13 failing setup endpoints (top-31: -96.7 ps, 312), and the ECO at -46.6 ps on its own extraction. Its sign-off run
   without the DRC deck fails slack and electrical (runs/top32_build.rst). The project's own checks (flat timing, scan
-  shift, Vt mix) have not been run on top-32; their figures below are top-31's.
+  shift, Vt mix) have not been run on top-32; their figures in the table above are top-31's.
 - Closed at their cause since top-25 (runs/top_closure.rst):
   - The return transport register (c6d43c8, latency 11 of 12, reviewed against the ordering rules as R19). No
     path from the banks into `u_return` fails.
