@@ -346,8 +346,8 @@ clocks running.
        and ``free_ready`` are low during the reset and until every bank has left it. An APB access counts as made
        during the core reset when the bridge's core half takes it while the core is in reset. Such accesses end with
        ``apb_pslverr`` and never wait for the reset to end. They change nothing and do not set ERROR.apb_address. An
-       access whose setup phase starts less than two ``pclk`` cycles before ``rst_n`` rises can reach the core half
-       after the reset and complete normally, address errors included.
+       access whose setup phase starts less than four ``pclk`` cycles plus two ``clk`` cycles before ``rst_n`` rises
+       can reach the core half after the reset and complete normally, address errors included.
    * - APB reset alone (``presetn`` low)
      - both halves of the APB bridge are reset. Core registers keep their values. An access in flight may or may not
        take effect, but never with an address or data that no access carried. ``apb_pready`` stays low until the

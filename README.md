@@ -117,7 +117,9 @@ bank, 1.5% at the top); the project has no IR script of its own, since that woul
 
 - `doc/`: the specification (plan, interface note, encoding), the review table, the test plan, the protocol models,
   the rebanked memory map and the integration notes with the hand-off views.
-- `rtl/`: SystemVerilog, one module per file. `BATCH` is set in `acc_pkg`.
+- `rtl/`: SystemVerilog, one module per file. `BATCH` is set in `acc_pkg`, and `acc_batch` in the two mode
+  constraint files of acc_top (`flow/acc_top/func.sdc`, `flow/acc_top/shift.sdc`) must equal it, since the case
+  analysis of the banks' dropped-run size is derived from it; `make check-sdc-batch` compares the three.
 - `tb/`: the top-level testbench and the four-state check; `tb/models/` holds the SRAM and clock-gate models.
 - `model/`: the Python reference model and the Murphi models. `tests/cases/` holds the vectors that the model writes.
 - `flow/`: constraints by mode and the ORFS configuration and hooks of each level; `flow/common/` has the scan swap
