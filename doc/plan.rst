@@ -59,7 +59,9 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``acc_res_sram``,
 ``acc_clock_gate``, ``acc_sync`` and ``acc_reset_sync``. The banks' ready flags and write demand reach ``acc_ingest``
 and ``acc_sched`` last, up to 560 um from their pins. There they meet the earlier terms in ``acc_late_merge``, and the
 resulting pop or grant selects between next states formed without them in ``acc_late_mux``. Synthesis keeps both as
-modules of their own, so each flag stays one AND-OR and one multiplexer from the registers.
+modules of their own, so each flag stays one AND-OR and one multiplexer from the registers. The scheduler's take of a
+free queue's head, decided from the port buffers and the write demand, likewise selects each queue entry's next value
+in ``acc_late_mux``.
 
 Encoding
 --------
@@ -631,8 +633,9 @@ placer puts between the bank and the south centre, and from there through the me
 
 The long east-west wires run on M6 in the strips. The ingest bus takes index, data and CTRL from the north centre to
 every bank. One register at the centre could not reach both ends of the row in a cycle (run top-5 missed the end banks'
-inputs by up to 197 ps at placement), so each half of the row has its own bus register among its four banks, loaded
-only with a beat for one of them.
+inputs by up to 197 ps at placement), so each half of the row has its own bus register among its four banks. It loads in every
+cycle, since a bank reads it only in the cycle after a beat for that bank, and a load enable formed from the half's
+four beat flags fanned out to about 300 flops (run top-32's worst path after routing, -68.9 ps).
 
 The allocator registers the first-beat flag in the same cycle as the bank's transport register, and registers the
 releases too, so its search and mark start from flops beside it. A reservation takes the cycle whenever both requests

@@ -152,27 +152,44 @@ module acc_free_queue (
       end
     end
 
+    // Entries move one place toward the head when the head is taken. The take comes late from
+    // the scheduler, so each entry's next value is formed for both outcomes and the take
+    // selects between them last. A taken head leaves fill - 1 entries, so the new free goes to
+    // place fill - 1 then, and to place fill otherwise.
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      logic [7:0] shifted_index;
-      logic [2*PORTS-1:0] shifted_counts;
+      localparam int ABOVE = (e < DEPTH - 1) ? e + 1 : e;  // the last place keeps its entry
+      logic [7:0] index_if_kept;
+      logic [7:0] index_if_taken;
+      logic [2*PORTS-1:0] counts_if_kept;
+      logic [2*PORTS-1:0] counts_if_taken;
+      logic [8+2*PORTS-1:0] entry_next;
 
-      // Entries move one place toward the head when the head is taken.
-      if (e < DEPTH - 1) begin : g_shift
-        assign shifted_index = take[k] ? entry_index[k][e+1] : entry_index[k][e];
-        assign shifted_counts = take[k] ? entry_counts[k][e+1] : entry_counts[k][e];
-      end else begin : g_last
-        assign shifted_index = entry_index[k][e];
-        assign shifted_counts = entry_counts[k][e];
+      always_comb begin
+        if (add[k] && (fill[k] == 3'(e))) begin
+          index_if_kept = {in_head_tag[10:7], in_head_tag[3:0]};
+          counts_if_kept = count_down(in_head_counts, counted_grant);
+        end else begin
+          index_if_kept = entry_index[k][e];
+          counts_if_kept = count_down(entry_counts[k][e], counted_grant);
+        end
+        if (add[k] && (fill[k] == 3'(e + 1))) begin
+          index_if_taken = {in_head_tag[10:7], in_head_tag[3:0]};
+          counts_if_taken = count_down(in_head_counts, counted_grant);
+        end else begin
+          index_if_taken = entry_index[k][ABOVE];
+          counts_if_taken = count_down(entry_counts[k][ABOVE], counted_grant);
+        end
       end
 
+      acc_late_mux #(.WIDTH(8 + 2 * PORTS)) u_entry_next (
+        .select     (take[k]),
+        .when_set   ({index_if_taken, counts_if_taken}),
+        .when_clear ({index_if_kept, counts_if_kept}),
+        .out        (entry_next)
+      );
+
       always_ff @(posedge clk) begin
-        if (add[k] && (kept[k] == 3'(e))) begin
-          entry_index[k][e] <= {in_head_tag[10:7], in_head_tag[3:0]};
-          entry_counts[k][e] <= count_down(in_head_counts, counted_grant);
-        end else begin
-          entry_index[k][e] <= shifted_index;
-          entry_counts[k][e] <= count_down(shifted_counts, counted_grant);
-        end
+        {entry_index[k][e], entry_counts[k][e]} <= entry_next;
       end
     end
 

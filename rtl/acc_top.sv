@@ -272,16 +272,15 @@ module acc_top #(
 
   // BUS REGISTERS OF THE HALVES
   // One register could not reach both ends of the row in a cycle, so each half has its own,
-  // placed among its four banks. It loads only with a beat for one of them, which is when the
-  // bank reads it.
+  // placed among its four banks. It loads in every cycle: a bank reads it only in the cycle
+  // after a beat for that bank, when it holds that beat, and a load enable formed from the
+  // half's four beat flags would fan out to all of its flops.
   for (genvar h = 0; h < 2; h++) begin : g_half
     always_ff @(posedge clk) begin
-      if (|bus_valid[4*h+:4]) begin
-        half_index[h] <= bus_index;
-        half_data[h] <= bus_data;
-        half_compress[h] <= bus_compress;
-        half_provoking_last[h] <= bus_provoking_last;
-      end
+      half_index[h] <= bus_index;
+      half_data[h] <= bus_data;
+      half_compress[h] <= bus_compress;
+      half_provoking_last[h] <= bus_provoking_last;
     end
   end
 
