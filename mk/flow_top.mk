@@ -52,7 +52,7 @@ top-floorplan: top-synth top-bank-views
 	  post_floorplan.tcl pdn.tcl pin_straps.tcl parasitics.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(TOP_BANK_VIEWS),$(TOP_WORK)/stamps/synth_netlist,cp $(TOP_FLOW)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) NUM_CORES=8 do-1_synth do-floorplan)
 
 top-place: top-floorplan
-	$(call top_stage,place,CLOCK TREE,$(addprefix $(TOP_FLOW)/,post_global_place.tcl pre_detail_place.tcl post_place.tcl channel_clear.tcl) \
+	$(call top_stage,place,CLOCK TREE,$(addprefix $(TOP_FLOW)/,post_global_place.tcl pre_detail_place.tcl post_place.tcl channel_clear.tcl flop_drive.tcl) \
 	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl $(PROJECT_DIR)/flow/common/scan_order.tcl,$(TOP_WORK)/stamps/floorplan,$(TOP_ORFS) NUM_CORES=8 do-place)
 
 top-cts: top-place
@@ -75,7 +75,7 @@ TOP_ECO = FLOW_VARIANT=eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/acc_top/eco
 TOP_ECO_RUN = $(TOP_ORFS) $(TOP_ECO) NUM_CORES=14 run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl
 top-eco: top-final
-	$(call top_stage,eco,VIEWS,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/parasitics.tcl,$(TOP_WORK)/stamps/final,\
+	$(call top_stage,eco,VIEWS,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/flop_drive.tcl $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/parasitics.tcl,$(TOP_WORK)/stamps/final,\
 	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_1 ECO_ROUND=1 \
 	    ECO_SOURCE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  && $(TOP_ORFS) $(TOP_ECO) do-6_report do-gds)

@@ -74,6 +74,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export TOP_CHANNEL_CLEAR_TCL = $(TOP_DIR)/channel_clear.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
+export TOP_FLOP_DRIVE_TCL = $(TOP_DIR)/flop_drive.tcl
 
 # CLOCK TREE
 # An own trunk reaches a tap in each bank's column in both strips; the tree builder works below the

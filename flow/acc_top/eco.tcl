@@ -220,6 +220,12 @@ global_connect
 puts "eco: $balance_buffers buffers ahead of early taps"
 eco_report balanced
 
+# FLOP DRIVE
+# On the extracted wires, every scan flop that is still within 20 ps of failing setup gets the strong drive.
+source $::env(TOP_FLOP_DRIVE_TCL)
+upsize_launch_flops 20
+eco_report flops
+
 # SLEW AND CAPACITANCE
 # New wires are estimated with top-25's extracted figures for 50 to 200 um nets (scripts/wire_calibration.*). Round 1
 # repairs to 270 ps, because a detour around a channel can double a routed wire, and round 2 to 300 ps, because the

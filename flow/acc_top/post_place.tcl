@@ -6,6 +6,11 @@ source $::env(LAYER_PARASITICS_FILE)
 # The stock flow repairs setup only after the clock tree. The top is judged at placement, so
 # its setup repair runs here, on ideal clocks, and the tree stage repairs again.
 estimate_parasitics -placement
+# Top-32's launch flop g_alloc[0].u_alloc/run_free had 54 ps here and missed by 34 ps after its ECO, so every scan
+# flop within 100 ps of failing gets the strong drive before the repair.
+source $::env(TOP_FLOP_DRIVE_TCL)
+upsize_launch_flops 100
+estimate_parasitics -placement
 repair_timing_helper -setup
 # Setup repair left 72 slew violations in run top-12, one on its worst path (418 ps at
 # u_ingest/place21835/A, of 320), so the slews are repaired again.
