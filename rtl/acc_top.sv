@@ -274,8 +274,10 @@ module acc_top #(
   // One register could not reach both ends of the row in a cycle, so each half has its own,
   // placed among its four banks. It loads in every cycle: a bank reads it only in the cycle
   // after a beat for that bank, when it holds that beat, and a load enable formed from the
-  // half's four beat flags would fan out to all of its flops.
+  // half's four beat flags would fan out to all of its flops. The two halves then hold equal
+  // flops, which synthesis would merge into one register, so each is kept.
   for (genvar h = 0; h < 2; h++) begin : g_half
+    (* keep *)
     always_ff @(posedge clk) begin
       half_index[h] <= bus_index;
       half_data[h] <= bus_data;
