@@ -239,8 +239,10 @@ repair_design -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
 
 # HOLD
-# The 8 ps margin covers the new buffers' wires and the nets that the router moves, as in the bank.
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+# The margin covers the new buffers' wires and the nets that the router moves. Top-32's round repaired to 8 ps, as
+# in the bank, and its extraction then missed by up to 10.9 ps (u_regs/error[0]) at 4 endpoints; 608 endpoints were
+# under 15 ps there and 2,594 under 20 ps.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 2 -verbose
 
 eco_report repaired
 
