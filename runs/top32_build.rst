@@ -184,3 +184,39 @@ The bank was then signed off again on its unchanged databases with the new top-l
 signoff-bank`` at fccfb4f, 1,030 s): ``SIGNOFF PASS acc_bank: 29 passed``, record 23 of 23 (the random read rate
 now 3.229 against 3.252 recorded, inside its tolerance). ``signoff run signoff/acc_top.toml --only levels`` then
 passes, so top-32 fails slack, electrical and record.
+
+DRC and the project's own checks on top-32
+------------------------------------------
+
+The DRC deck ran alone on the same layout, in a run of its own (``signoff run signoff/acc_top.toml -j 6 --only drc``
+at 9de2b1f, whose layout inputs equal 5c8d0d4's, 6,261 s): ``PASS drc, 3 of 3 items passed`` on 562 of the die's
+2,806 windows. Its 378,514 markers lie in 19 rules that stock blocks break too, which the command does not judge.
+With the run above, every sign-off check has now run on top-32's layout, in two runs; neither is a sign-off run.
+
+The project's own checks ran on top-32's and bank-13's final databases (``make -k own-checks`` at 9de2b1f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - passed: 4 of 4 bank chains, and 37 of 37 at the top with the bank's netlist in each copy (longest 2,239 flops)
+   * - Vt mix
+     - passed: SLVT 7.13% of 42,865 cells in the bank, 23.13% of 67,523 cells at the top (limit 35%)
+   * - flat timing
+     - fails 3 of 4 sessions: func slow setup -100.3 ps (-42.1 ps from register to register), hold +9.7 ps; func
+       fast hold -10.6 ps; shift fast hold -10.6 ps; shift slow passes (setup +198.6 ps, hold +9.7 ps). Top-31 after
+       its ECO: 4 of 4 failed, -133.0 ps setup, -21.0 ps hold at fast
+   * - withdrawn shape
+     - passed: no ``fakeram_256x128`` in the final netlists and databases of either level
+   * - bank utilization
+     - passed: 52.0% (cells 6,717 um2, macros 3,160 um2, core 19,010 um2)
+   * - bank pins against the top's M7 straps
+     - passed: 3,952 bank pins on M6, 242 M7 straps, nearest wire edge 0.128 um from a strap
+
+Reading the ingest head's path from ``g_alloc[0].u_alloc/run_free`` in the run above: the flag passes one AND3 into
+``bank_open``, which enters ``acc_late_merge`` as the select beside ``buf_ready``; moving it to the flag side would
+leave one AND in front of the merge's AO22 all the same, so that change gains no gate. The loss is in the wire from
+bank 0's allocator (about 380 ps over the buffers) and in the launch flop, an SDFHx1 whose QN takes 158 ps into
+18.4 fF. Top-33 takes the second part up in the flow (``flow/acc_top/flop_drive.tcl``).
