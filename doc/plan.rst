@@ -633,9 +633,11 @@ placer puts between the bank and the south centre, and from there through the me
 
 The long east-west wires run on M6 in the strips. The ingest bus takes index, data and CTRL from the north centre to
 every bank. One register at the centre could not reach both ends of the row in a cycle (run top-5 missed the end banks'
-inputs by up to 197 ps at placement), so each half of the row has its own bus register among its four banks. It loads in every
-cycle, since a bank reads it only in the cycle after a beat for that bank, and a load enable formed from the half's
-four beat flags fanned out to about 300 flops (run top-32's worst path after routing, -68.9 ps).
+inputs by up to 197 ps at placement), so each half of the row has its own bus register among its four banks, loaded only with a
+beat for one of them. Its load flag is a register of its own in ``acc_ingest``, equal to the OR of the half's four
+beat flags, because that OR in front of the enable of about 260 flops was run top-32's worst path after routing
+(-68.9 ps). Loading in every cycle would have met the same timing, but each bank's input register would then also
+take the beats of the other half, which raised the bank's power from 30.29 to 31.88 mW in its sign-off run.
 
 The allocator registers the first-beat flag in the same cycle as the bank's transport register, and registers the
 releases too, so its search and mark start from flops beside it. A reservation takes the cycle whenever both requests

@@ -34,6 +34,7 @@ module acc_ingest #(
   output logic [acc_pkg::BANKS-1:0] bus_valid,
   output logic [acc_pkg::BANKS-1:0] bus_first,
   output logic [acc_pkg::BANKS-1:0] bus_abort,
+  output logic [1:0] half_load,                // a beat for one of the banks of half h, as |bus_valid[4h+:4]
   output logic [7:0] bus_index,                // for the bus registers of the halves
   output logic [255:0] bus_data,
   output logic bus_compress,
@@ -405,6 +406,26 @@ module acc_ingest #(
       .when_clear (bank_next[k][0]),
       .out        (bank_state[k])
     );
+  end
+
+  // LOAD FLAGS OF THE HALVES
+  // Each half's bus register loads with a beat for one of its four banks. The flag is a register of
+  // its own, set when the half takes the head beat, so that no gate stands between it and the
+  // buffers that carry it to the register's flops. Its grant has the form of the takes.
+  logic [1:0] half_take;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_take
+    acc_late_merge #(.WIDTH(4)) u_half_take (
+      .sure   (|continue_bank[4*h+:4]),
+      .enable (open_head),
+      .select (bank_open[4*h+:4]),
+      .flag   (buf_ready[4*h+:4]),
+      .grant  (half_take[h])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    half_load <= {2{rst_n}} & half_take;
   end
 
   always_ff @(posedge clk) begin

@@ -153,6 +153,7 @@ module acc_top #(
   logic [255:0] bus_data;
   logic bus_compress;
   logic bus_provoking_last;
+  logic [1:0] half_load;
   logic [1:0][7:0] half_index;                 // west and east halves of the row
   logic [1:0][255:0] half_data;
   logic [1:0] half_compress;
@@ -260,6 +261,7 @@ module acc_top #(
     .free_queue_fill     (free_queue_fill),
     .free_queue_index    (free_queue_index),
     .bus_valid           (bus_valid),
+    .half_load           (half_load),
     .bus_first           (bus_first),
     .bus_abort           (bus_abort),
     .bus_index           (bus_index),
@@ -272,17 +274,18 @@ module acc_top #(
 
   // BUS REGISTERS OF THE HALVES
   // One register could not reach both ends of the row in a cycle, so each half has its own,
-  // placed among its four banks. It loads in every cycle: a bank reads it only in the cycle
-  // after a beat for that bank, when it holds that beat, and a load enable formed from the
-  // half's four beat flags would fan out to all of its flops. The two halves then hold equal
-  // flops, which synthesis would merge into one register, so each is kept.
+  // placed among its four banks. It loads only with a beat for one of them, which is when the
+  // bank reads it. Its load flag comes from a register of its own in u_ingest, equal to the OR of
+  // the half's four beat flags, so that the flag drives the load enable of about 260 flops with no
+  // gate in front.
   for (genvar h = 0; h < 2; h++) begin : g_half
-    (* keep *)
     always_ff @(posedge clk) begin
-      half_index[h] <= bus_index;
-      half_data[h] <= bus_data;
-      half_compress[h] <= bus_compress;
-      half_provoking_last[h] <= bus_provoking_last;
+      if (half_load[h]) begin
+        half_index[h] <= bus_index;
+        half_data[h] <= bus_data;
+        half_compress[h] <= bus_compress;
+        half_provoking_last[h] <= bus_provoking_last;
+      end
     end
   end
 
