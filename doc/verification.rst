@@ -521,8 +521,9 @@ bank. The unchanged RTL passes all twelve runs with the figures unchanged. The m
 Mutant 19 is caught by the raw run. The survivors are 5 and 20, the two synchronizer stages without reset that were 5
 and 18 on c6d43c8, and 12, which loads the provoking_last register of a half of ``acc_top`` in every cycle instead of
 only with a beat for that half. By our reading of the RTL it is unobservable: a bank reads that register only in the
-cycle after a beat for it, and both versions load it at the edge of that beat from the same slot register. We have
-not simulated it.
+cycle after a beat for it, and both versions load it at the edge of that beat from the same slot register. The RTL
+of 3d01f20 loaded all of both halves' bus registers in every cycle, which includes this mutant, and all twelve runs
+of the bench passed on it (``make bench``); the mutant itself has not been simulated alone.
 
 The draw on 6760e05 left six survivors. Mutants 11 and 94, which survived on b18f0fb, were caught on 6760e05 by the
 regs and ctrl runs. We traced each survivor and added the tests below.
