@@ -10,6 +10,10 @@ for unit in ingest sched; do
 read_slang rtl/acc_pkg.sv rtl/acc_late_merge.sv rtl/acc_late_mux.sv rtl/acc_$unit.sv --top acc_$unit
 flatten; proc; opt_clean
 rename acc_$unit gate
+# The half load flags of acc_ingest (d42799b) have no counterpart at 84ac002; runs/half_load_equiv.sh proves them.
+select -clear
+delete -port gate/half_load
+opt_clean
 design -stash gate
 read_slang rtl/acc_pkg.sv $work/gold_$unit.sv --top acc_${unit}_gold
 proc; opt_clean
