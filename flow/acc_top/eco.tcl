@@ -322,7 +322,8 @@ puts "eco: [llength $leaving] new cells leave the channels"
 spread_to_strips $leaving $row_bottom $row_top [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set channel_blockages [lmap channel $channels { odb::dbBlockage_create $block {*}$channel }]
 # A repair buffer over the middle of a bank lies up to 69 um from the nearest strip row, beyond the legalizer's
-# default reach of 500 sites and 100 rows (27 um); on top-33 one such buffer (wire29613) stopped the round.
+# default reach of 500 sites and 100 rows (27 um each way); on top-33 one repair buffer (wire29613) found no site
+# within that reach and stopped the round.
 detailed_placement -max_displacement {100 80}
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
