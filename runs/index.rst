@@ -668,6 +668,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 6
      - not counted
      - not read
+   * - top-33
+     - acc_top
+     - 4
+     - ``make top-final`` at 3d01f20's inputs (strong launch flops, the free queue's take selected last, half
+       registers loaded in every cycle), in a work folder of its own
+     - -2.3 placed, +0.2 after the tree, +0.03 after global routing, -67.2 routed (flow's extraction, SS)
+     - 0.00 placed, 0.00 after the tree, -1.31 routed
+     - +11.5 after the tree (906 hold buffers), -0.9 routed at FF
+     - 0
+     - 0 after pass 5
+     - 55,928 synthesized
+     - 6,705 at synthesis
 
 Records:
 
@@ -691,6 +703,8 @@ Records:
   reset and dropped-run fixes, its sign-off before the ECO, and its ECO with the sign-off run after it.
 - ``top32_build.rst``: top-32, the banks' late flags selected last and the clock leaves halved, through its ECO and
   the sign-off run after it.
+- ``top33_build.rst``: top-33, strong launch flops, the free queue's take selected last and the half registers loaded
+  in every cycle, and why they went back to a load flag of their own.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
@@ -731,3 +745,9 @@ the commit that added it:
    * - ``late_select_equiv.sh``
      - 928de49 (proves the RTL of each later commit against 84ac002)
      - ``top32_build.rst``
+   * - ``free_queue_take_equiv.sh``
+     - c3cd082 (proves the RTL of each later commit against 9de2b1f)
+     - ``top33_build.rst``
+   * - ``half_load_equiv.sh``
+     - d42799b (proves acc_top of each later commit, banks as black boxes, against 9de2b1f)
+     - ``top33_build.rst``
