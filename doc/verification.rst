@@ -525,6 +525,18 @@ cycle after a beat for it, and both versions load it at the edge of that beat fr
 of 3d01f20 loaded all of both halves' bus registers in every cycle, which includes this mutant, and all twelve runs
 of the bench passed on it (``make bench``); the mutant itself has not been simulated alone.
 
+The draw on 0ea0578 (CI's sign-off step, ``signoff run signoff/acc_top.toml --only
+lock,design,bench,coverage,mutants -j 8``, on a clone with an empty HOME) gives the same two lines, 27 of 30 and 20
+of 20. The survivors are 5 and 19, the two synchronizer stages without reset, and 9, which is new with the free
+queue's late take (c3cd082): bit 0 of one port's count is held at 0 in the next value that entry 0 of bank 4 takes
+when the head is taken. A count of 1 or 3 then drops by one more, and a count of 2 that the grant of that cycle
+decrements drops to 0, so the free that moves up can become eligible one grant of that port early. That is
+observable only when the request it then overtakes is a read of the freed slot itself: a free in bank 4's queue
+behind another free of bank 4, with a read of its own slot accepted at that port before it and still waiting when
+the free ahead is taken. No run of the bench builds that case. The test it needs (two frees of bank 4 queued, the
+first held by a read waiting at another port, the second's slot read at the mutated port behind a read of a busy
+bank) is not yet written; the survivor stands as an open item.
+
 The draw on 6760e05 left six survivors. Mutants 11 and 94, which survived on b18f0fb, were caught on 6760e05 by the
 regs and ctrl runs. We traced each survivor and added the tests below.
 

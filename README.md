@@ -34,9 +34,9 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Write rate, conflict-free offsets | 2.0 vectors a cycle | 2.000 (also 2.000 into one bank and into all banks, `test=raw`) | same run |
 | Read rate, random offsets (all four ports requesting every cycle a vector of a uniformly random VALID slot) | 2.5 a cycle, with ingest idle and with ingest at one beat a cycle | 3.229 with ingest at 1.000 beat a cycle, 3.252 with ingest idle | `signoff run signoff/acc_top.toml --only design,bench` at 55cf164 |
 | Coverage of the bank's RTL | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run signoff/acc_bank.toml -j 6` at 35789dd |
-| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run signoff/acc_top.toml --only lock,design,bench,goals,coverage,mutants -j 4` at 55cf164 (goals then fails for want of a die area, which only a placed database gives) |
+| Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI's sign-off step at 0ea0578; the same at 55cf164 |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
-| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30 (90%), 20 of 20 in control logic; survivors 5, 12 and 20 (19 caught by the raw run's burst check; 26 of 30 before it) | `signoff run signoff/acc_top.toml --only mutants -j 4` on the RTL of 928de49 with the bench of the next commit |
+| Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30 (90%), 20 of 20 in control logic; survivors 5 and 19 (synchronizer stages without reset) and 9 (a free queue count bit in bank 4's entry 0, open: its directed test is not yet written) | CI's sign-off step (`--only lock,design,bench,coverage,mutants -j 8`) at 0ea0578 on a clone with an empty HOME; on 928de49's RTL 27 of 30 with survivors 5, 12 and 20 |
 | Bank sign-off | SIGNOFF PASS | bank-13: SIGNOFF PASS, 29 checks, record 23 of 23, on its unchanged databases with the top-level modules of d42799b in its bench | `make signoff-bank` at d42799b (runs/top33_build.rst); first repeated from the committed files at 35789dd (runs/top31_build.rst) |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-13: setup +15.7 ps, hold +6.5 ps, the same in the rebuild (bank-12: -1.0, +6.6) | bank-13 at 35789dd |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
@@ -85,8 +85,8 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   - The ECO works on its own extraction, keeps new cells out of the channels and sizes the drivers of the nets
     across the bank row (dcc5adb). It makes one round since b853a63, because a second round that routes every net
     again ended worse on top-27.
-  - CI runs its steps side by side (10 of 10 steps passed in 1,045 s on a clone of fccfb4f with an empty HOME and a
-    pyenv Python first in PATH, beside the bank's sign-off run; 646 s at 34374b5 on an idle machine). The bench took 36.3 to 37.2 s beside the
+  - CI runs its steps side by side (10 of 10 steps passed in 944 s on a clone of 0ea0578 with an empty HOME and a
+    pyenv Python first in PATH, beside the top's ECO run; 646 s at 34374b5 on an idle machine). The bench took 36.3 to 37.2 s beside the
     layout runs at 55cf164, against its 40 s limit. `.ci/run` installs pytest into the Python that make calls
     (e5a6408).
 - Open, each with its figure and cause in `signoff/pending`:
