@@ -533,15 +533,16 @@ when the head is taken. A count of 1 or 3 then drops by one more, and a count of
 decrements drops to 0, so the free that moves up can become eligible one grant of that port early. That is
 observable only when the request it then overtakes is a read of the freed slot itself: a free in bank 4's queue
 behind another free of bank 4, with a read of its own slot accepted at that port before it and still waiting when
-the free ahead is taken. No run of the bench builds that case. Two directed sequences were tried in the order run on
+the free ahead is taken. No run of the bench builds that case. Three directed sequences were tried in the order run on
 a copy of the bench, against the mutant made by hand for port 0 (bank 4, entry 0, bit 0 of port 0's count held at 0
-when the head is taken): two frees of bank 4 one behind the other, the other three ports reading bank 4 (and, in the
-second sequence, bank 5 with a read of bank 5 ahead of the read of the second free's slot), with the port's reads
-and the second free a few cycles after the first free. Both passed with the mutant in. A probe in the mutated copy
-showed why: when the first free was taken, the second free's count at the port was already 0, because the port's
-reads were granted within a few cycles while the first free still waited for the other ports' requests and for its
-write grant. The case needs the first free to be taken while the second free's own read still waits, which these
-sequences did not reach. The survivor stands as an open item, and the sequences were not kept.
+when the head is taken): two frees of bank 4 one behind the other, the other three ports reading bank 4 (in the
+second sequence bank 5, with a read of bank 5 ahead of the read of the second free's slot; in the third bank 4, with
+a read of bank 4 at the port before the first free), and the port's read of the second free's slot and that free a
+few cycles after the first free. All three passed with the mutant in. A probe in the mutated copy showed why: in
+every take of bank 4's head with a second free behind it, that free's count at the port was already 0, because the
+port's reads were granted within a few cycles while the first free still waited for the other ports' requests and
+for its write grant. The case needs the first free to be taken while the second free's own read still waits, which
+these sequences did not reach. The survivor stands as an open item, and the sequences were not kept.
 
 The draw on 6760e05 left six survivors. Mutants 11 and 94, which survived on b18f0fb, were caught on 6760e05 by the
 regs and ctrl runs. We traced each survivor and added the tests below.
