@@ -680,6 +680,18 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 5
      - 55,928 synthesized
      - 6,705 at synthesis
+   * - top-33 ECO
+     - acc_top
+     - 4
+     - ``make top-eco`` from a worktree at 3d01f20 with 02b7f9c's ``eco.tcl`` (one round; the first attempt stopped
+       in legalization), no sign-off run
+     - -14.5 repaired (estimate), -29.4 routed (flow's extraction, SS)
+     - -1.39 routed
+     - +15.0 repaired, -1.2 routed at FF
+     - 0
+     - 0 after pass 7
+     - not counted
+     - not read
 
 Records:
 

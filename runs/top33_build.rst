@@ -103,6 +103,40 @@ failing setup endpoints (top-32: 13) and 2 hold misses of 0.9 ps and less:
 No endpoint of ``u_free_queue``'s per-port counts fails (top-32 after its ECO: 21). The total is lower than
 top-32's (TNS -1.31 against -3.02 ns) but spread over more endpoints, most of them within 16 ps.
 
+The ECO
+-------
+
+The first round (``make top-eco`` at 3d01f20) stopped in its legalization with the channels blocked: one repair
+buffer, ``wire29613``, found no site within the legalizer's default reach of 500 sites and 100 rows (27 um each
+way). 02b7f9c lets those two legalizations move a cell up to 100 um across and 80 um up or down, since a buffer over
+the middle of a bank lies up to 69 um from the nearest strip row, and the round was run again with that script on
+the same database (from the worktree at 3d01f20, with 02b7f9c's ``eco.tcl``), in 91 minutes on 14 threads, 63 of
+them in detailed routing. Its lines:
+
+.. code-block:: text
+
+   eco: round 1 before: setup -67.2 ps, tns -1310.4 ps, hold -0.9 ps, 970 slew, 1 capacitance violations
+   eco: 0 clock pins moved to a nearer leaf buffer
+   eco: 4 buffers ahead of early taps
+   eco: round 1 balanced: setup -67.2 ps, tns -1153.2 ps, hold -5.4 ps, 970 slew, 1 capacitance violations
+   flop_drive: 0 scan flops within 20 ps of failing setup swapped to SDFHx4_ASAP7_75t_SL
+   eco: round 1 repaired: setup -14.5 ps, tns -56.3 ps, hold 15.0 ps, 1360 slew, 0 capacitance violations
+   eco: 3399 new or resized cells
+   eco: 55 new cells leave the channels
+   eco: 272 drivers of nets across the bank row sized to BUFx16f_ASAP7_75t_R
+   eco: 66423 nets to route again, 5579 of them touched
+   eco: round 1 extracted: setup -29.4 ps, tns -1394.8 ps, hold -1.2 ps, 1384 slew, 0 capacitance violations
+
+Detailed routing ended clean after pass 7 (36,527 / 6,935 / 5,185 / 159 / 2 / 1 / 1 / 0). The slew counts are
+against the ECO's own 270 ps limit. The flop step found no scan flop within 20 ps, since the failing paths start at
+the banks' pins, at ports or at flops that the placement step had already swapped. The 15 ps hold margin took 903
+hold buffers for 878 endpoints, and hold after routing every net again misses by 1.2 ps at most (top-32's round,
+with 8 ps: -10.9 ps). Setup after the round, -29.4 ps with TNS -1.39 ns, is better than top-32's round (-46.6 ps,
+-2.09 ns), but the round again brought back the ingest head class that its repair had met: the worst endpoints are
+``u_ingest/head_select``, ``head_batch``, ``head_pair`` and ``slot_tag`` (-29.4 to -26.9 ps), with
+``u_ingest/recent_tag[8]`` from the free port at -28.2 ps. Top-33 after its ECO has no sign-off run: the views and a
+sign-off run did not fit in the time left, and its RTL is no longer HEAD's.
+
 Build notes
 -----------
 

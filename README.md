@@ -17,7 +17,8 @@ top-31: -120.7 ps over 224, -8.82 ns), hold by 10.9 ps at FF over 4 endpoints (t
 equivalence, gate-level simulation, mutants and the other checks pass, and levels passes once the bank is signed off
 again. The record check fails on figures recorded from top-25. Top-33, built after it with strong launch flops and
 the free queue's take selected last, came out of routing at -67.2 ps with TNS -1.31 ns and hold -0.9 ps (top-32:
--68.9 ps, -3.02 ns, -11.0 ps) and has no sign-off run (runs/top33_build.rst). The open items stand in
+-68.9 ps, -3.02 ns, -11.0 ps) and out of its ECO at -29.4 ps, -1.39 ns and -1.2 ps on the flow's extraction (top-32:
+-46.6 ps, -2.09 ns, -10.9 ps); it has no sign-off run (runs/top33_build.rst). The open items stand in
 `signoff/pending`.
 
 ![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
@@ -73,7 +74,9 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - Top-33 (runs/top33_build.rst), at 3d01f20's inputs: scan flops within 100 ps of failing at placement get an
   SDFHx4 in SLVT (36 flops), the free queue's entries are selected last by the scheduler's take (c3cd082, proven
   equivalent), the half registers loaded in every cycle, and the ECO repairs hold to 15 ps. Routed and extracted:
-  -67.2 ps, TNS -1.31 ns over 141 endpoints, hold -0.9 ps (top-32: -68.9 ps, -3.02 ns over 13, -11.0 ps). The half
+  -67.2 ps, TNS -1.31 ns over 141 endpoints, hold -0.9 ps (top-32: -68.9 ps, -3.02 ns over 13, -11.0 ps); after its
+  ECO, on the ECO's own extraction, -29.4 ps, TNS -1.39 ns, hold -1.2 ps (top-32: -46.6 ps, -2.09 ns, -10.9 ps),
+  with the ingest head class worst again. It has no sign-off run. The half
   registers have since gone back to loading only with a beat, from a flag register of their own (d42799b), since
   loading in every cycle raised the bank's power by 1.6 mW; the ECO's legalization reaches further (02b7f9c), since
   its first round on top-33 stopped on one unplaced buffer. The top has not been built at HEAD.
@@ -90,18 +93,23 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
     layout runs at 55cf164, against its 40 s limit. `.ci/run` installs pytest into the Python that make calls
     (e5a6408).
 - Open, each with its figure and cause in `signoff/pending`:
-  - The ingest head: no path behind `buf_ready` failed on top-32's route stage, but after the ECO, which routes
-    every net again, 51 endpoints of the head, skid and slot registers miss by up to 34.2 ps, now from the
-    allocator's `run_free` of bank 0, which enters the pop as an early term.
-  - The bank-to-allocator class (43 of top-32's 129 failing endpoints, worst -28.4 ps). Three restructured searches
-    were worse at placement.
-  - The scheduler's request registers into the free queue's counts (21 endpoints, -33.3 ps) and the free port's
-    `free_batch` into `u_ingest/recent_tag` (-59.8 ps, the worst path).
-  - The nets across the bank row: 374 slew pins at SS after the ECO, worst 0.89 ns at the relay registers of
-    `u_ingest`.
-  - Hold after the ECO: -10.9 ps at FF at 4 endpoints in `u_regs`.
-  - Flat timing fails 4 of 4 sessions on top-31 after its ECO (-133.0 ps setup, -21.0 ps hold at FF); not run on
-    top-32.
+  - The ingest head: on top-33's route stage 59 endpoints of the head, skid, slot and buffer registers miss by up
+    to 15.4 ps (from `u_bank0/buf_ready`, and from `skid_valid` through the load enable of `entry_data`), and
+    after its ECO, which routes every net again, the class is the worst at -29.4 ps. Moving `run_free` beside the
+    ready flags gains no gate; its launch flop now gets a strong drive in the flow.
+  - The bank-to-allocator class (47 of top-33's 141 failing route-stage endpoints, worst -39.6 ps). Three
+    restructured searches were worse at placement.
+  - The half bus register: top-33, with no load enable, missed by 67.2 ps on the data path to the east half
+    (`read_pointer_last` through the read multiplexer's select). HEAD drives the enable from a flag register of its
+    own (d42799b), not yet built.
+  - The free port's inputs: hold buffers on the port net ahead of its branches (`free_valid` into
+    `u_free_queue/in_skid_tag`, -16.3 ps on top-33's route stage; `free_batch` into `u_ingest/recent_tag`, -59.8 ps
+    in top-32's sign-off run and -28.2 ps after top-33's ECO). The free queue's counts no longer fail (c3cd082).
+  - The nets across the bank row: 374 slew pins at SS in top-32's sign-off run, worst 0.89 ns at the relay
+    registers of `u_ingest`.
+  - Flat timing fails 3 of 4 sessions on top-32 after its ECO (-100.3 ps setup, -10.6 ps hold at FF).
+  - Mutant 9 of the top draw on 0ea0578 (a count bit of bank 4's free queue entry 0) survives; three directed
+    sequences did not reach its case.
 
 ## Using it
 
