@@ -134,7 +134,11 @@ hold buffers for 878 endpoints, and hold after routing every net again misses by
 with 8 ps: -10.9 ps). Setup after the round, -29.4 ps with TNS -1.39 ns, is better than top-32's round (-46.6 ps,
 -2.09 ns), but the round again brought back the ingest head class that its repair had met: the worst endpoints are
 ``u_ingest/head_select``, ``head_batch``, ``head_pair`` and ``slot_tag`` (-29.4 to -26.9 ps), with
-``u_ingest/recent_tag[8]`` from the free port at -28.2 ps. Top-33 after its ECO has no sign-off run: the views and a
+``u_ingest/recent_tag[8]`` from the free port at -28.2 ps. A timing session of our own on the round's database
+and extraction lists 84 failing setup endpoints (TNS -1.41 ns): 56 in ``u_ingest`` (the head, skid and slot
+registers, worst -29.4 ps, and ``recent_tag`` at -31.1 ps), 27 in the allocators (worst -16.6 ps) and 1 in
+``u_sched``; none in ``half_data`` or in ``u_free_queue``; and 2 hold misses of 1.2 ps and less in ``u_regs``.
+Top-33 after its ECO has no sign-off run: the views and a
 sign-off run did not fit in the time left, and its RTL is no longer HEAD's.
 
 Build notes
@@ -166,3 +170,6 @@ unproven cells. ``make bench`` passes all twelve runs.
 
 ``make signoff-bank`` at d42799b then gives ``SIGNOFF PASS acc_bank: 29 passed``, record 23 of 23 (power 30.770 mW
 against 30.294, inside its tolerance). The top has not been built with d42799b's RTL.
+
+The picture of top-33 after its ECO, from the flow's final report, is ``runs/acc_top33_routed.png``
+(``final_all.webp.png`` scaled to 2,400 pixels across); the README keeps top-32's, whose layout has the sign-off runs.
