@@ -684,10 +684,10 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - acc_top
      - 4
      - ``make top-eco`` from a worktree at 3d01f20 with 02b7f9c's ``eco.tcl`` (one round; the first attempt stopped
-       in legalization), no sign-off run
-     - -14.5 repaired (estimate), -29.4 routed (flow's extraction, SS)
-     - -1.39 routed
-     - +15.0 repaired, -1.2 routed at FF
+       in legalization), then ``signoff run --only slack,electrical``: both fail, 324 slew pins at SS
+     - -14.5 repaired (estimate), -29.4 routed (flow's extraction), -31.4 (sign-off, SS, 84 endpoints)
+     - -1.39 routed, -1.41 sign-off
+     - +15.0 repaired, -1.2 routed and in sign-off at FF (2 endpoints)
      - 0
      - 0 after pass 7
      - not counted

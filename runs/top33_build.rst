@@ -138,8 +138,30 @@ with 8 ps: -10.9 ps). Setup after the round, -29.4 ps with TNS -1.39 ns, is bett
 and extraction lists 84 failing setup endpoints (TNS -1.41 ns): 56 in ``u_ingest`` (the head, skid and slot
 registers, worst -29.4 ps, and ``recent_tag`` at -31.1 ps), 27 in the allocators (worst -16.6 ps) and 1 in
 ``u_sched``; none in ``half_data`` or in ``u_free_queue``; and 2 hold misses of 1.2 ps and less in ``u_regs``.
-Top-33 after its ECO has no sign-off run: the views and a
-sign-off run did not fit in the time left, and its RTL is no longer HEAD's.
+
+Sign-off checks after the ECO
+-----------------------------
+
+``make top-views`` from the worktree, then ``signoff run signoff/acc_top.toml -j 12 --only slack,electrical`` at
+3d01f20's configuration with ``build/acc_top`` on top-33's folder (394 s). It is not a sign-off run: only these two
+checks ran. Both fail:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 393 s
+           fail slew/func/SS: 324 pins over; worst u_ingest/wire28918/A 0.9598 ns (at most 0.32), ...
+           fail slew/func/TT: 233 pins over; ...
+           fail slew/func/FF: 232 pins over; ...
+   FAIL  slack        36 of 39 items passed, 394 s
+           fail setup/func/SS: -0.03135 ns (at least 0), free_batch[4] to u_ingest/recent_tag[8]$_DFF_P_/D; 84 of 15228
+                endpoints miss, by 1.409 ns in all
+           fail hold/func/FF: -0.001187 ns (at least 0), u_regs/ingest_beats[25]$_SDFFE_PN0P_/QN to
+                u_regs/returns[28]$_SDFFE_PN0P_/SI; 2 of 15206 endpoints miss, by 0.001973 ns in all
+
+The setup figures equal our own session's (84 endpoints, -1.41 ns). Against top-32's sign-off run after its ECO:
+setup -31.4 ps over 84 endpoints against -59.8 ps over 129, TNS -1.41 against -2.11 ns, hold -1.2 ps at 2
+endpoints against -10.9 ps at 4, and 324 slew pins at SS against 374. The worst slew is on the nets across the bank
+row into ``u_ingest``'s relay registers, as before (``top_bank_row_nets``).
 
 Build notes
 -----------

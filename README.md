@@ -17,8 +17,9 @@ top-31: -120.7 ps over 224, -8.82 ns), hold by 10.9 ps at FF over 4 endpoints (t
 equivalence, gate-level simulation, mutants and the other checks pass, and levels passes once the bank is signed off
 again. The record check fails on figures recorded from top-25. Top-33, built after it with strong launch flops and
 the free queue's take selected last, came out of routing at -67.2 ps with TNS -1.31 ns and hold -0.9 ps (top-32:
--68.9 ps, -3.02 ns, -11.0 ps) and out of its ECO at -29.4 ps, -1.39 ns and -1.2 ps on the flow's extraction (top-32:
--46.6 ps, -2.09 ns, -10.9 ps); it has no sign-off run (runs/top33_build.rst). The open items stand in
+-68.9 ps, -3.02 ns, -11.0 ps). After its ECO the sign-off command's slack and electrical checks, run alone, fail
+with setup -31.4 ps at SS over 84 endpoints (TNS -1.41 ns), hold -1.2 ps at FF over 2 and 324 slew pins at SS
+(runs/top33_build.rst); no full sign-off run was made on it. The open items stand in
 `signoff/pending`.
 
 ![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
@@ -54,7 +55,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized (corrected from the first 24,000 and 18,000), ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,722 synthesized and 70,797 routed at the top (top-25), 413,717 routed in all | signoff size and placement figures, bank-13 and top-25 runs |
 | Vt mix, top | SLVT at most 35% of cells | 23.13% of 67,523 cells in top-32 after its ECO (top-31: 21.51%) | top-32, `make -k own-checks` at 9de2b1f |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-32's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 9de2b1f |
-| Top sign-off | SIGNOFF PASS | top-32 after its ECO, run without the DRC deck: fails slack (setup -59.8 ps over 129 endpoints at SS, hold -10.9 ps over 4 endpoints at FF) and electrical (374 slew pins at SS); clocks, lvs, crossings, equiv, gatesim and mutants pass; drc passes in a run of its own (562 of 2,806 windows); top-31 after its ECO failed setup by 120.7 ps, hold by 21.3 ps and slew at 496 pins, with drc passing in the full run | `make top-views`, then `signoff run signoff/acc_top.toml -j 8` with every check but drc, on 5c8d0d4's layout (runs/top32_build.rst); `make signoff-top` at 0ba17be for top-31 |
+| Top sign-off | SIGNOFF PASS | top-33 after its ECO, slack and electrical checks alone: setup -31.4 ps over 84 endpoints at SS, hold -1.2 ps over 2 at FF, 324 slew pins at SS; top-32 after its ECO, run without the DRC deck: fails slack (setup -59.8 ps over 129 endpoints at SS, hold -10.9 ps over 4 endpoints at FF) and electrical (374 slew pins at SS); clocks, lvs, crossings, equiv, gatesim and mutants pass; drc passes in a run of its own (562 of 2,806 windows); top-31 after its ECO failed setup by 120.7 ps, hold by 21.3 ps and slew at 496 pins, with drc passing in the full run | top-33: `signoff run signoff/acc_top.toml -j 12 --only slack,electrical` at 3d01f20's configuration (runs/top33_build.rst); top-32: `make top-views`, then `signoff run signoff/acc_top.toml -j 8` with every check but drc, on 5c8d0d4's layout (runs/top32_build.rst); `make signoff-top` at 0ba17be for top-31 |
 | Flat timing across the hierarchy | no negative slack | top-32 after its ECO: fails 3 of 4 sessions, setup -100.3 ps (func, slow; -42.1 ps register to register), hold -10.6 ps (fast, both modes); top-31 after its ECO: 4 of 4, -133.0 ps, -21.0 ps | `make -k own-checks` at 9de2b1f (runs/top32_build.rst) |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
@@ -76,7 +77,9 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
   equivalent), the half registers loaded in every cycle, and the ECO repairs hold to 15 ps. Routed and extracted:
   -67.2 ps, TNS -1.31 ns over 141 endpoints, hold -0.9 ps (top-32: -68.9 ps, -3.02 ns over 13, -11.0 ps); after its
   ECO, on the ECO's own extraction, -29.4 ps, TNS -1.39 ns, hold -1.2 ps (top-32: -46.6 ps, -2.09 ns, -10.9 ps),
-  with the ingest head class worst again. It has no sign-off run. The half
+  with the ingest head class worst again. The sign-off command's slack and electrical checks alone give setup
+  -31.4 ps over 84 endpoints, hold -1.2 ps over 2 and 324 slew pins at SS (top-32: -59.8 ps over 129, -10.9 ps over
+  4, 374). The half
   registers have since gone back to loading only with a beat, from a flag register of their own (d42799b), since
   loading in every cycle raised the bank's power by 1.6 mW; the ECO's legalization reaches further (02b7f9c), since
   its first round on top-33 stopped on one unplaced buffer. The top has not been built at HEAD.
