@@ -20,12 +20,12 @@ acc_bank,setup_slack_ns,0.01568
 acc_bank,synth_cells,33602
 acc_bank,timed_endpoints,36936
 acc_bank,wire_length_um,249335
-acc_top,bench_read_latency_rd0,10
-acc_top,bench_read_latency_rd1,10
-acc_top,bench_read_latency_rd2,10
-acc_top,bench_read_latency_rd3,10
+acc_top,bench_read_latency_rd0,11
+acc_top,bench_read_latency_rd1,11
+acc_top,bench_read_latency_rd2,11
+acc_top,bench_read_latency_rd3,11
 acc_top,bench_read_rate_conflict_free,4
-acc_top,bench_read_rate_random,3.252
+acc_top,bench_read_rate_random,3.229
 acc_top,bench_write_rate_conflict_free,2
 acc_top,bench_write_rate_raw_all_banks,2
 acc_top,bench_write_rate_raw_one_bank,2
