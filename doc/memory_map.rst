@@ -166,25 +166,25 @@ From the old map
 The address, clock, enable and write enable pins now come twice in each flank, which gives the 11 added pins. Apart from
 the changes in the table the rebanking moved nothing. The granules, rows and half-rows, the header word and its macro,
 the separate addresses of the two halves in a read, the pipeline edges and the write rate are those of the old plan.
-The read latency later grew by one cycle for timing, with the return transport register (Attribute compression codec
-and ring store, section Read and write pipelines), which lies outside the memory.
+The read latency is one cycle longer than in the old plan, because of the return transport register (Attribute
+compression codec and ring store, section Read and write pipelines), which lies outside the memory.
 
 Latency and write rate
 ----------------------
 
-The figures below are from the top-25 sign-off run, recorded at commit c956c01, as the testbench printed them. The
-latency and the conflict-free write rate come from run ``test=workload`` and the raw write rates from run
-``test=raw``.
+The figures below are from ``signoff run signoff/acc_top.toml --only design,bench`` at commit 2dec964, as the
+testbench printed them. The latency and the conflict-free write rate come from run ``test=workload`` and the raw write
+rates from run ``test=raw``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Specification
-     - Measured in top-25
+     - Measured
    * - ``read_latency_rd0`` to ``read_latency_rd3`` (cycles)
      - 12 at most
-     - 10 on every port
+     - 11 on every port
    * - ``write_rate_conflict_free`` (vectors a cycle)
      - 2
      - 2.000
@@ -196,5 +196,4 @@ latency and the conflict-free write rate come from run ``test=workload`` and the
      - 2.000
 
 The latency figure of a port is the longest of four reads without contention on it, and in that phase and the
-conflict-free phase the testbench fails any return that does not take exactly the specified latency. The return
-transport register, added after that run (commit c6d43c8), makes the latency 11 cycles.
+conflict-free phase the testbench fails any return that does not take exactly the specified latency.
