@@ -30,7 +30,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-views top-bank-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-vt top-views top-bank-views
 
 # Synthesis takes its clock period from config.mk. The constraints enter the database at the
 # start of the floorplan stage, so a change to them reruns that stage and not synthesis.
@@ -67,8 +67,8 @@ top-route: top-cts
 top-final: top-route
 	$(call top_stage,final,VIEWS,$(TOP_FLOW)/final_report.tcl $(TOP_BANK_DIR)/6_final.gds,$(TOP_WORK)/stamps/route,$(TOP_ORFS) do-final do-gds)
 
-# The ECO reads the routed database in base/ and writes its own in eco/, which the final report and GDS steps of
-# ORFS then finish as they do base/. It makes one round, because a second round that routes every net again lost
+# The ECO reads the routed database in base/ and writes its own in eco/, which the threshold voltage stage below
+# then finishes with the final report and GDS steps of ORFS. It makes one round, because a second round that routes every net again lost
 # more on new wires than its repair gained (runs/top_closure.rst). Its detailed routes run on fourteen threads, as
 # the route stage does.
 TOP_ECO = FLOW_VARIANT=eco
@@ -77,14 +77,21 @@ TOP_ECO_RUN = $(TOP_ORFS) $(TOP_ECO) NUM_CORES=14 run RUN_SCRIPT=$(TOP_FLOW)/eco
 top-eco: top-final
 	$(call top_stage,eco,VIEWS,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/flop_drive.tcl $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/parasitics.tcl,$(TOP_WORK)/stamps/final,\
 	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_1 ECO_ROUND=1 \
-	    ECO_SOURCE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    ECO_SOURCE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(TOP_RESULTS)/6_final.spef)
+
+# The last setup and hold misses are mended by threshold voltage swaps on the ECO's routed database, which need no
+# new wire. The stage reads the ECO's own database and extraction, and the final report and GDS follow it.
+top-vt: top-eco
+	$(call top_stage,vt,VIEWS,$(TOP_FLOW)/vt_swap.tcl,$(TOP_WORK)/stamps/eco,\
+	  $(TOP_ORFS) $(TOP_ECO) NUM_CORES=4 run RUN_SCRIPT=$(TOP_FLOW)/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt \
+	    VT_SOURCE_ODB=$(TOP_ECO_RESULTS)/6_eco_1.odb VT_SOURCE_SPEF=$(TOP_ECO_RESULTS)/6_eco_1.spef \
 	  && $(TOP_ORFS) $(TOP_ECO) do-6_report do-gds)
 
 # Each corner's timing view is written in a session of its own.
 TOP_VIEWS = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl \
             TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_BANK_DIR)/acc_bank_typical.lib'
-top-views: top-eco
-	$(call top_stage,views,,$(TOP_FLOW)/views.tcl,$(TOP_WORK)/stamps/eco,$(TOP_ORFS) $(TOP_VIEWS) \
+top-views: top-vt
+	$(call top_stage,views,,$(TOP_FLOW)/views.tcl,$(TOP_WORK)/stamps/vt,$(TOP_ORFS) $(TOP_VIEWS) \
 	  CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow && $(TOP_ORFS) $(TOP_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=7_views_typical \
 	  && $(TOP_ORFS) $(TOP_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast)
 
