@@ -692,6 +692,30 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 7
      - not counted
      - not read
+   * - top-34
+     - acc_top
+     - 4
+     - ``make top-final`` at f6da0c5 (2dec964's design and flow up to the route stage) on the rebuilt bank-13, then
+       ``signoff run --only slack,electrical -D variant=base``: both fail, 1,118 slew pins at SS
+     - -2.2 placed, -12.7 after the tree, +0.2 after global routing, -43.7 routed (sign-off, SS, 160 endpoints)
+     - -0.003 placed, -0.043 after the tree, -3.06 routed
+     - +10.9 after the tree (2,537 hold buffers), -24.6 routed at FF
+     - 0
+     - 0 after pass 7
+     - not counted
+     - 6,821 at synthesis
+   * - top-34 route stage with the threshold voltage swaps
+     - acc_top
+     - 4
+     - ``flow/acc_top/vt_swap.tcl`` on the route stage's database (slow and fast corners), then ``signoff run --only
+       slack,electrical``: both fail, 1,118 slew pins at SS
+     - -34.5 (sign-off, SS, 26 endpoints)
+     - -0.32
+     - -13.6 at FF (86 endpoints), -1.2 at TT (4)
+     - 0
+     - not routed again
+     - 326 cells to SLVT, SLVT 24.66%
+     - not read
 
 Records:
 
@@ -717,6 +741,8 @@ Records:
   the sign-off run after it.
 - ``top33_build.rst``: top-33, strong launch flops, the free queue's take selected last and the half registers loaded
   in every cycle, and why they went back to a load flag of their own.
+- ``top34_build.rst``: both levels built again at HEAD, top-34's route stage and what it shows of the failing
+  classes, and the threshold voltage stage after the ECO tried on the route stage's database.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:

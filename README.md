@@ -8,11 +8,12 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
 **Release 1.0 has not been made, and acc_top is not signed off.** The bank gives SIGNOFF PASS with 29 checks
-(`make signoff-bank` at d42799b, runs/top33_build.rst). `make signoff` on a clean checkout of 2dec964, whose design
-and flow are those of HEAD, fails acc_top on slack and electrical: setup misses by 59.7 ps at SS over 189 endpoints,
-recovery by 30.5 ps over 5 and hold by 3.1 ps at FF over 5, and 535 pins exceed the slew limit at SS. Its record
-check failed on the read latency too, which is now recorded as 11 cycles. Each miss stands in `signoff/pending`
-with its figure and what limits it.
+(`make signoff-bank` at f6da0c5, runs/top34_build.rst). `make signoff` on a clean checkout of 2dec964 fails acc_top
+on slack and electrical: setup misses by 59.7 ps at SS over 189 endpoints, recovery by 30.5 ps over 5 and hold by
+3.1 ps at FF over 5, and 535 pins exceed the slew limit at SS. Its record check failed on the read latency too, which
+is now recorded as 11 cycles. HEAD adds a threshold voltage stage after the ECO, which has not yet run after one (on
+the route stage's database it takes setup from -43.7 ps over 160 endpoints to -34.5 ps over 26). Each miss stands in
+`signoff/pending` with its figure and what limits it.
 
 ![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
 
@@ -31,7 +32,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Coverage of the whole RTL | 90% of lines and branches | 99.7% of lines, 99.0% of branches | CI's sign-off step at 0ea0578; the same at 55cf164 |
 | Mutants caught, bank draw | 85% over all modules, 70% in control logic | 28 of 30, 17 of 20 | bank sign-off run at 6af5ab2 |
 | Mutants caught, top draw | 85% over all modules, 70% in control logic | 27 of 30 (90%), 20 of 20 in control logic; survivors 5 and 19 (synchronizer stages without reset) and 9 (a free queue count bit in bank 4's entry 0, whose directed test is not written) | CI's sign-off step (`--only lock,design,bench,coverage,mutants -j 8`) at 0ea0578 on a clone with an empty HOME |
-| Bank sign-off | SIGNOFF PASS | bank-13: SIGNOFF PASS, 29 checks, record 23 of 23, on its unchanged databases with the top-level modules of d42799b in its bench | `make signoff-bank` at d42799b (runs/top33_build.rst); first repeated from the committed files at 35789dd (runs/top31_build.rst) |
+| Bank sign-off | SIGNOFF PASS | bank-13: SIGNOFF PASS, 29 checks, record 23 of 23, rebuilt from the committed files | `make bank-views`, then `signoff run signoff/acc_bank.toml -j 6` at f6da0c5 (runs/top34_build.rst) |
 | Bank setup and hold, routed, both modes, slow and fast | no negative slack | bank-13: setup +15.7 ps, hold +6.5 ps | bank-13 at 35789dd |
 | Bank static IR drop | 1.0% | 0.46% (VSS), 0.38% (VDD) | bank-10, sign-off run |
 | Bank DRC, LVS | no class of error beyond a stock block's | passed (no LVS deck for ASAP7: metal traced to pins) | bank-10, sign-off run |
@@ -40,10 +41,10 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-13, `make scan-sim-bank` at 35789dd |
 | Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-32 after its ECO) | `make -k own-checks` at 9de2b1f |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
-| Top timing at placement, slow corner | WNS no worse than -47 ps | top-33: -2.3 ps, TNS 0.00 ns | top-33, `make top-final TOP_WORK=...` at 3d01f20's inputs (runs/top33_build.rst) |
-| Top setup and hold after the clock tree | no negative slack | top-33: setup +0.2 ps, hold +11.5 ps with 906 hold buffers, +0.03 ps after global routing and its repair | top-33 at 3d01f20's inputs |
-| Top clock skew over core registers and bank flops | balanced | top-33 after the tree: 109.1 ps at SS, 79.8 ps at FF, worst clock slew 74.8 ps | top-33 clock report |
-| Top routing | no overflow, no router violation | top-33: global routing 0 overflow, detailed routing 0 violations after pass 5, and 0 after pass 7 of the ECO's route | top-33 at 3d01f20's inputs |
+| Top timing at placement, slow corner | WNS no worse than -47 ps | top-34: -2.2 ps, TNS -2.9 ps | top-34, `make top-final` at f6da0c5 (runs/top34_build.rst) |
+| Top setup and hold after the clock tree | no negative slack | top-34: setup -12.7 ps, hold +10.9 ps with 2,537 hold buffers, +0.2 ps and hold +12.1 ps after global routing and its repair | top-34 at f6da0c5 |
+| Top clock skew over core registers and bank flops | balanced | top-34 after the tree: 79.6 ps at SS, 63.0 ps at FF, worst clock slew 60.3 ps | top-34 clock report |
+| Top routing | no overflow, no router violation | top-34: global routing 0 overflow, detailed routing 0 violations after pass 7 | top-34 at f6da0c5 |
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized, ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,928 synthesized at the top (top-33) | signoff size figures of bank-13, top-33's synthesis |
 | Vt mix, top | SLVT at most 35% of cells | 23.13% of 67,523 cells in top-32 after its ECO | top-32, `make -k own-checks` at 9de2b1f |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-32's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 9de2b1f |
@@ -56,19 +57,23 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 ## Status
 
 - acc_bank: bank-13, built from the committed files, gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold
-  +6.5 ps, with the top-level modules of d42799b in its bench. Scan shift, Vt mix and utilization pass on the same
-  databases.
-- acc_top: HEAD's design and flow fail sign-off on slack and electrical (`make signoff` on a clean checkout of
-  2dec964). The last top whose failing paths were read is top-33, built on 3d01f20's inputs, whose HEAD differs only
-  in the half bus registers' load flags (d42799b). After its ECO, 84 setup endpoints failed: 56 in the ingest head
-  and `recent_tag`, 27 in the allocators and 1 in `u_sched` (runs/top33_build.rst).
+  +6.5 ps, the record's 23 figures repeated exactly (runs/top34_build.rst). Scan shift, Vt mix and utilization pass
+  on the databases of its rebuild at 35789dd.
+- acc_top: 2dec964's design and flow fail sign-off on slack and electrical (`make signoff` on a clean checkout).
+  Top-34 is the same top rebuilt here up to its route stage, whose database misses setup by 43.7 ps over 160
+  endpoints and hold by 24.6 ps before the ECO. The threshold voltage stage that HEAD adds after the ECO
+  (`flow/acc_top/vt_swap.tcl`) leaves 26 of those endpoints, in the allocator class, when run on that database
+  (runs/top34_build.rst). After top-33's ECO, the last whose paths were read, 84 setup endpoints failed: 56 in the
+  ingest head and `recent_tag`, 27 in the allocators and 1 in `u_sched` (runs/top33_build.rst).
 - Open, each with its figure and cause in `signoff/pending`:
   - The free port's inputs into `u_ingest/recent_tag`, the worst setup path of the last three sign-off runs. Their
     hold buffers sit on the port net ahead of its branches.
   - The ingest head behind the banks' `buf_ready` and the allocators behind the banks' `place_base`. Both come back
     when the ECO routes every net again.
-  - Recovery from the core reset synchronizer into `u_sched`'s port ready flops, not yet read on a layout.
-  - Slew on the nets across the bank row, which span at least 137 um without room for a repeater.
+  - Recovery from the core reset synchronizer into `u_sched`'s port ready flops, which passes on the route stage
+    and misses after the ECO.
+  - Slew on the nets across the bank row, which span at least 137 um without room for a repeater, and on nets that
+    one buffer drives to two or three banks.
   - Flat timing, which fails 3 of 4 sessions on top-32 after its ECO.
   - The record's layout figures, which are top-25's until a sign-off run on HEAD's layout records them.
   - Mutant 9 of the top draw, which no bench run reaches.
@@ -103,7 +108,8 @@ bank, 1.5% at the top); the project has no IR script of its own, since that woul
 - `tb/`: the top-level testbench and the four-state check; `tb/models/` holds the SRAM and clock-gate models.
 - `model/`: the Python reference model and the Murphi models. `tests/cases/` holds the vectors that the model writes.
 - `flow/`: constraints by mode and the ORFS configuration and hooks of each level; `flow/common/` has the scan swap
-  and stitch, `flow/acc_bank/eco.tcl` and `flow/acc_top/eco.tcl` the levels' ECOs.
+  and stitch, `flow/acc_bank/eco.tcl` and `flow/acc_top/eco.tcl` the levels' ECOs, and `flow/acc_top/vt_swap.tcl` the
+  top's threshold voltage swaps on the ECO's routed database.
 - `scripts/`: the kit set-up script and the project's own checks.
 - `signoff/`: the sign-off configuration of each level, the specification's limits and the pending list.
 - `runs/`: the table of runs, the routed top's picture from the flow's final report (`acc_top_routed.png`), a record
