@@ -110,3 +110,5 @@ corners only. The miss at TT is on ``u_bank3/rsp_data[21]`` into ``u_return/data
 The setup passes swapped 326 cells. On the 44 paths still within the margin every cell is already SLVT (680 cell
 outputs) or a bank pin (43), so what is left there, the allocator class behind ``u_bank3/place_base``, needs more
 than a threshold voltage. The hold passes are meant for the few picoseconds that the ECO leaves. Slew is unchanged.
+
+The route stage's layout, from the flow's final report, is ``runs/acc_top34_route_stage.png``.
