@@ -112,3 +112,69 @@ outputs) or a bank pin (43), so what is left there, the allocator class behind `
 than a threshold voltage. The hold passes are meant for the few picoseconds that the ECO leaves. Slew is unchanged.
 
 The route stage's layout, from the flow's final report, is ``runs/acc_top34_route_stage.png``.
+
+Top-34's ECO and the threshold voltage stage after it
+-----------------------------------------------------
+
+``make top-views`` with ab03456's flow (the ECO's script is 2dec964's). The ECO took about 1 h 40 min, 76 of them in detailed routing (clean after pass 7, peak 33.1 GB). Its lines:
+
+.. code-block:: text
+
+   eco: round 1 before: setup -43.7 ps, tns -3064.9 ps, hold -24.6 ps, 1118 slew, 0 capacitance violations
+   eco: round 1 repaired: setup 0.1 ps, tns 0.0 ps, hold 15.0 ps, 1439 slew, 0 capacitance violations
+   eco: 3870 new or resized cells
+   eco: 261 drivers of nets across the bank row sized to BUFx16f_ASAP7_75t_R
+   eco: 67869 nets to route again, 6346 of them touched
+   eco: round 1 extracted: setup -42.8 ps, tns -2176.5 ps, hold -7.3 ps, 1592 slew, 0 capacitance violations
+
+The threshold voltage stage then read the ECO's database and SPEF in a session of its own, which gives figures close
+to those of 2dec964's sign-off run (-59.7 ps over 189 endpoints, hold -3.1 ps over 5), and closer than the ECO's own
+last line:
+
+.. code-block:: text
+
+   vt_swap before: setup -59.4 ps, tns -2535.4 ps, 194 setup endpoints, hold -3.1 ps, 5 hold endpoints, SLVT 23.09%
+   vt_swap: setup pass 1, 277 endpoints within 10 ps, 391 cells to SLVT
+   vt_swap: setup pass 5, 18 endpoints within 10 ps, 0 cells to SLVT
+   vt_swap: cells left on those paths: block 18 slvt 263
+   vt_swap setup: setup -18.9 ps, tns -39.9 ps, 4 setup endpoints, hold -3.1 ps, 5 hold endpoints, SLVT 23.75%
+   vt_swap: hold pass 1, 5 endpoints within 3 ps, 5 cells slower
+   vt_swap after: setup -18.9 ps, tns -39.9 ps, 4 setup endpoints, hold 3.3 ps, 0 hold endpoints, SLVT 23.75%
+
+The stage swapped 464 cells to SLVT and 5 to a slower variant, and took about 5 minutes on four threads.
+
+The sign-off command's slack and electrical checks on the stage's database (``signoff run signoff/acc_top.toml -D
+variant=vteco --only slack,electrical -j 6``, with the database copied to a folder of that name before the final
+report; not a sign-off run):
+
+.. code-block:: text
+
+   fail slew/func/SS: 534 pins over; worst wire29837/A 1.063 ns (at most 0.32), wire25611/A 0.797 ns (at most 0.32)
+   fail slew/func/TT: 330 pins over; ...
+   fail slew/func/FF: 333 pins over; ...
+   fail slew/shift/SS, TT, FF: the same
+   fail setup/func/SS: -0.018868 ns (at least 0), u_bank3/place_base[6] to g_alloc[3].u_alloc/free_map[119]$_SDFF_PN1_/D;
+        4 of 15232 endpoints miss, by 0.03991 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2dec964 (``make signoff``, no stage)
+     - Top-34 with the stage
+   * - setup at SS
+     - -59.7 ps, 189 endpoints, 2.41 ns in all
+     - -18.9 ps, 4 endpoints, 0.04 ns in all
+   * - recovery at SS
+     - -30.5 ps, 5 endpoints
+     - passes
+   * - hold at FF, both modes
+     - -3.1 ps, 5 endpoints
+     - passes
+   * - slew pins at SS
+     - 535
+     - 534
+
+The ECO's layout is 2dec964's: the slew items name the same pins with the same figures. The 4 setup endpoints left
+are the allocator class, where every cell on the paths is already SLVT. The other checks, drc among them, have not
+run on top-34.

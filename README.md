@@ -11,8 +11,9 @@ the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory
 (`make signoff-bank` at f6da0c5, runs/top34_build.rst). `make signoff` on a clean checkout of 2dec964 fails acc_top
 on slack and electrical: setup misses by 59.7 ps at SS over 189 endpoints, recovery by 30.5 ps over 5 and hold by
 3.1 ps at FF over 5, and 535 pins exceed the slew limit at SS. Its record check failed on the read latency too, which
-is now recorded as 11 cycles. HEAD adds a threshold voltage stage after the ECO, which has not yet run after one (on
-the route stage's database it takes setup from -43.7 ps over 160 endpoints to -34.5 ps over 26). Each miss stands in
+is now recorded as 11 cycles. HEAD adds a threshold voltage stage after the ECO. On top-34, the same top rebuilt here
+with that stage, the sign-off command's slack and electrical checks leave setup at -18.9 ps over 4 endpoints, pass
+hold and recovery, and fail slew at 534 pins (runs/top34_build.rst). Each miss stands in
 `signoff/pending` with its figure and what limits it.
 
 ![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
@@ -48,7 +49,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized, ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,928 synthesized at the top (top-33) | signoff size figures of bank-13, top-33's synthesis |
 | Vt mix, top | SLVT at most 35% of cells | 23.13% of 67,523 cells in top-32 after its ECO | top-32, `make -k own-checks` at 9de2b1f |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-32's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 9de2b1f |
-| Top sign-off | SIGNOFF PASS | fails slack (setup -59.7 ps over 189 endpoints at SS, recovery -30.5 ps over 5, hold -3.1 ps over 5 at FF) and electrical (535 slew pins at SS); the record's read latency was renewed after it; the best setup and hold figures are top-33's after its ECO, -31.4 ps over 84 endpoints and -1.2 ps over 2, with 324 slew pins, from its slack and electrical checks alone | `make signoff` on a clean checkout of 2dec964 (its summary lines); top-33: `signoff run signoff/acc_top.toml -j 12 --only slack,electrical` at 3d01f20's configuration (runs/top33_build.rst) |
+| Top sign-off | SIGNOFF PASS | top-34 after its ECO and the threshold voltage stage, slack and electrical checks alone: setup -18.9 ps over 4 endpoints at SS, hold and recovery pass, 534 slew pins at SS; without the stage (2dec964) setup -59.7 ps over 189 endpoints, recovery -30.5 ps over 5, hold -3.1 ps over 5 at FF, 535 slew pins | top-34: `make top-views` with ab03456's flow, then `signoff run signoff/acc_top.toml -j 6 --only slack,electrical` on the stage's database (runs/top34_build.rst); 2dec964: `make signoff` on a clean checkout (its summary lines) |
 | Flat timing across the hierarchy | no negative slack | top-32 after its ECO: fails 3 of 4 sessions, setup -100.3 ps (func, slow; -42.1 ps register to register), hold -10.6 ps (fast, both modes) | `make -k own-checks` at 9de2b1f (runs/top32_build.rst) |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
@@ -59,19 +60,14 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_bank: bank-13, built from the committed files, gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold
   +6.5 ps, the record's 23 figures repeated exactly (runs/top34_build.rst). Scan shift, Vt mix and utilization pass
   on the databases of its rebuild at 35789dd.
-- acc_top: 2dec964's design and flow fail sign-off on slack and electrical (`make signoff` on a clean checkout).
-  Top-34 is the same top rebuilt here up to its route stage, whose database misses setup by 43.7 ps over 160
-  endpoints and hold by 24.6 ps before the ECO. The threshold voltage stage that HEAD adds after the ECO
-  (`flow/acc_top/vt_swap.tcl`) leaves 26 of those endpoints, in the allocator class, when run on that database
-  (runs/top34_build.rst). After top-33's ECO, the last whose paths were read, 84 setup endpoints failed: 56 in the
-  ingest head and `recent_tag`, 27 in the allocators and 1 in `u_sched` (runs/top33_build.rst).
+- acc_top: top-34, 2dec964's design and flow rebuilt here with HEAD's threshold voltage stage after the ECO
+  (`flow/acc_top/vt_swap.tcl`), misses setup by 18.9 ps at 4 endpoints of the allocator class and fails slew at 534
+  pins at SS in the sign-off command's slack and electrical checks; hold and recovery pass. Without the stage, the
+  same layout fails setup by 59.7 ps over 189 endpoints, recovery and hold (`make signoff` on a clean checkout of
+  2dec964). No whole sign-off run of top-34 has been made (runs/top34_build.rst).
 - Open, each with its figure and cause in `signoff/pending`:
-  - The free port's inputs into `u_ingest/recent_tag`, the worst setup path of the last three sign-off runs. Their
-    hold buffers sit on the port net ahead of its branches.
-  - The ingest head behind the banks' `buf_ready` and the allocators behind the banks' `place_base`. Both come back
-    when the ECO routes every net again.
-  - Recovery from the core reset synchronizer into `u_sched`'s port ready flops, which passes on the route stage
-    and misses after the ECO.
+  - The allocators behind the banks' `place_base`: 4 endpoints at -18.9 ps on top-34, whose cells are all SLVT
+    already.
   - Slew on the nets across the bank row, which span at least 137 um without room for a repeater, and on nets that
     one buffer drives to two or three banks.
   - Flat timing, which fails 3 of 4 sessions on top-32 after its ECO.
