@@ -716,6 +716,19 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - not routed again
      - 326 cells to SLVT, SLVT 24.66%
      - not read
+   * - top-34 ECO and threshold voltage stage
+     - acc_top
+     - 4
+     - ``make top-views`` with ab03456's flow (one ECO round, then the stage), then ``signoff run --only
+       slack,electrical`` on the stage's database: slack fails on setup alone, electrical on 534 slew pins at SS
+     - +0.1 repaired (estimate), -42.8 routed (ECO's extraction), -59.4 read by the stage, -18.9 after it (sign-off, SS,
+       4 endpoints)
+     - -2.18 routed, -0.04 after the stage (sign-off)
+     - +15.0 repaired, -7.3 routed (ECO's extraction), -3.1 read by the stage, passes after it (sign-off)
+     - 0
+     - 0 after pass 7
+     - 464 cells to SLVT, 5 slower, SLVT 23.75%
+     - not read
 
 Records:
 
