@@ -77,7 +77,7 @@ of each path within 3 ps of failing hold by one step where its output keeps 40 p
 timing left the worst slack stale after several hundred swaps (-995 ps where a new session read +5.5 ps, on the
 bank), so every pass starts from a full update.
 
-It has not yet run after top-34's ECO. The first trial below ran an earlier form of the script with four hold
+Its run after top-34's ECO is in the next section. The first trial below ran an earlier form of the script with four hold
 passes, where the stage runs up to eight and prints what blocks the setup passes when they stop. On the route
 stage's database, read by the sign-off command's checks as above:
 

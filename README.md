@@ -8,7 +8,7 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
 **Release 1.0 has not been made, and acc_top is not signed off.** The bank gives SIGNOFF PASS with 29 checks
-(`make signoff-bank` at f6da0c5, runs/top34_build.rst). `make signoff` on a clean checkout of 2dec964 fails acc_top
+(`signoff run signoff/acc_bank.toml` at f6da0c5, runs/top34_build.rst). `make signoff` on a clean checkout of 2dec964 fails acc_top
 on slack and electrical: setup misses by 59.7 ps at SS over 189 endpoints, recovery by 30.5 ps over 5 and hold by
 3.1 ps at FF over 5, and 535 pins exceed the slew limit at SS. Its record check failed on the read latency too, which
 is now recorded as 11 cycles. HEAD adds a threshold voltage stage after the ECO. On top-34, the same top rebuilt here
