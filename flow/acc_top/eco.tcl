@@ -235,6 +235,58 @@ set_wire_rc -signal -resistance 2.80E-02 -capacitance 2.00E-01
 set_max_transition [expr {$round == 1 ? 270 : 300}] [current_design]
 repair_design -cap_margin 10 -verbose
 
+# SCAN ENABLE FANOUT
+# The scan enable reaches the flops through buffers that each drive 40 to 55 SE pins, packed in a cluster and wired on
+# M2 and M3. repair_design estimates such a net at 254 ps at SS (u_free_queue/queue_index[19], top-34) where
+# sign-off's extraction gives 446 ps, so it leaves them: 313 of the 534 slew pins of top-34's sign-off checks were SE
+# pins. Each net with more than 12 SE loads is split here by halving its loads along the longer side of their box
+# until each part has 12 at most, and each part gets a buffer of its own at its centre. The enable is constant in
+# both modes, so these buffers time no path.
+proc se_split_groups {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap entry $pins { lindex $entry 1 }]
+  set ys [lmap entry $pins { lindex $entry 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [se_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [se_split_groups [lrange $sorted $half end] $limit]]
+}
+set se_limit 12
+set se_buffer BUFx4f_ASAP7_75t_R
+set se_by_net [dict create]
+foreach pin [get_pins -hierarchical */SE] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set box [[$iterm getInst] getBBox]
+  dict lappend se_by_net [[$iterm getNet] getName] \
+    [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set se_nets 0
+set se_buffers 0
+dict for {net_name pins} $se_by_net {
+  if {[llength $pins] <= $se_limit} continue
+  incr se_nets
+  foreach group [se_split_groups $pins $se_limit] {
+    set x 0.0
+    set y 0.0
+    foreach entry $group {
+      set x [expr {$x + [lindex $entry 1] / [llength $group]}]
+      set y [expr {$y + [lindex $entry 2] / [llength $group]}]
+    }
+    insert_buffer -buffer_cell $se_buffer -load_pins [get_pins [lmap entry $group { lindex $entry 0 }]] \
+      -location [list [format %.3f $x] [format %.3f $y]] -buffer_name se_split_ -net_name se_split_net_
+    incr se_buffers
+  }
+}
+puts "eco: $se_buffers scan enable buffers on $se_nets nets with more than $se_limit SE loads"
+if {$se_nets == 0} {
+  error "eco: no scan enable net with more than $se_limit SE loads; the SE pins were not found"
+}
+
 # SETUP
 repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
 
@@ -466,6 +518,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $destroyed nets to route again, [dict size $touched] of them touched"
 
+# M7 OVER THE BANKS
+# OpenROAD's global router closes a routing layer over a macro where the layers above and below it are both closed
+# there, counting a layer beyond the routing range as closed. With M7 as the top layer and the banks obstructing M1 to
+# M6, it closes M7 over every bank, so the 317 signal nets from the south strip to the north strip all cross the bank
+# row in the channels, on M3 and M5: on top-34 their wires ran up to 400 um for a span of 140 um, and 8.4 kohm
+# gave 1.06 ns edges at SS. With M8 in the router's signal range at no capacity, M7 stays open over the banks and no
+# guide lies on M8; with M7 at its full capacity as well, 191 of the 317 nets cross the row on M7 over a bank, against
+# 1, and 28 pass more than 10 um beside their pins' x range, against 131 with M8 alone (global routing trials on
+# top-34's route-stage database, runs/top34_build.rst). The detailed router keeps to M2 to M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
+set_global_routing_layer_adjustment M7 0.0
+
 # The whole die is globally routed again, since on top-25 the incremental router's end step had not finished after
 # 30 minutes where a full run took 11.
 set grt_args [list -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
@@ -498,7 +563,15 @@ dict for {name guides} $kept_guides {
 }
 puts "eco: [dict size $kept_guides] untouched nets keep their $kept_count guides"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+foreach guide_net [$block getNets] {
+  foreach guide [$guide_net getGuides] {
+    if {[[$guide getLayer] getName] eq "M8"} {
+      error "eco: a guide of [$guide_net getName] lies on M8"
+    }
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 detailed_route {*}$route_args
 
 if {![design_is_routed]} {
