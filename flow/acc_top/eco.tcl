@@ -570,8 +570,9 @@ foreach guide_net [$block getNets] {
     }
   }
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# The detailed router takes its layers from set_routing_layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
 if {![design_is_routed]} {
