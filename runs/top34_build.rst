@@ -178,3 +178,85 @@ report; not a sign-off run):
 The ECO's layout is 2dec964's: the slew items name the same pins with the same figures. The 4 setup endpoints left
 are the allocator class, where every cell on the paths is already SLVT. The other checks, drc among them, have not
 run on top-34.
+
+Top-34's slew pins and the bank row in the global router
+--------------------------------------------------------
+
+These probes and trials read top-34's databases after its sign-off checks; the ECO changes that they led to were
+built as top-35 (``runs/top35_build.rst``).
+
+What the slew pins were
+~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA with the sign-off command's Liberty files, top-34's vt-stage database and the sign-off command's SS extraction,
+constraints of ``flow/acc_top/func.sdc`` and a limit of 320 ps (a probe session, not the sign-off command): 225 nets
+carry pins over the limit.
+
+- 183 nets with 198 pins run from the strip south of the banks to the strip north of them, driven by a BUFx16f at
+  one end. The worst, ``net18937`` (``place18938`` to ``wire29837/A``, 1.063 ns), spans 25 um by 140 um, and its
+  route runs 70 um along the south strip on M2, 163 um up the centre channel on M5 and 57 um back along the north
+  strip on M6: 80 fF and 8.4 kohm in the extraction.
+- 313 pins are the SE pins of scan flops, on nets where one buffer drives 40 to 55 of them in a cluster, wired on M2
+  and M3. ``net23765`` (``place23766``, BUFx5, 49 loads) gives 446 ps at ``u_free_queue/queue_index[19]``. A placement
+  estimate with the ECO's wire figures (``set_wire_rc`` as before its ``repair_design``) reads 254 ps there, under
+  the ECO's limit of 270 ps, and the ECO left the net as it was.
+- The rest are long nets in the strips with a BUFx2 or BUFx3 driver (for example ``beat_data`` into bank 3, up to
+  444 ps) and the test mode and scan enable nets into banks 4 to 7.
+
+Why the nets across the row take the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks obstruct M1 to M6, so M7 is the only layer over them. OpenROAD's global router closes a routing layer
+over a macro when the layers above and below it are both closed there, and counts a layer beyond the routing range
+as closed. With M7 as the top routing layer it therefore closes M7 over every bank: its routing resources report
+gives M7 2,934,864 original resources with M7 on top and 4,481,184 with M8 in the range.
+
+``runs/top34_bank_row_grt.tcl`` (run at 768d70f, where it was ``scripts/bank_row_grt_trial.tcl``) routes top-34's route-stage database (``5_1_grt.odb``) globally again under one
+setting and counts where the 317 signal nets between the strips cross the middle of the bank row. Each run took
+2 to 3 minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - On M7 over a bank
+     - In a channel (M3, M5, M7)
+     - More than 10 um beside their pins' x range
+     - Guides on M8
+   * - ``stock``: M2 to M7 at 0.25, as the route stage
+     - 1
+     - 144, 121, 37
+     - 207
+     - 0
+   * - ``m8``: M8 in the signal range at no capacity
+     - 93
+     - 109, 74, 29
+     - 131
+     - 0
+   * - ``m8_m7full``: the same with M7 at full capacity, as the ECO now
+     - 191
+     - 60, 49, 7
+     - 28
+     - 0
+   * - ``m8_half``: M8 at half capacity
+     - 197
+     - 55, 44, 11
+     - 14
+     - 675
+
+The other 10 to 14 nets of each row cross on M3 or M5 in a routing cell at a bank's edge. Two trials outside the
+script closed M3 and M5 in the channels: with M7 still closed over the banks the router was still in its overflow
+iterations when it was stopped (21 of 30), and with M8 in the range (M7 at 0.25) 42 nets still passed more than 10 um
+beside their pins. The ECO takes ``m8_m7full``: its global route has M8 in the signal range at no capacity and M7 at
+full capacity, it stops if any guide lies on M8 (the ``m8_half`` setting is the bad input that the same loop
+counts), and its detailed route keeps to M2 to M7. The route stage still routes with M7 closed over the banks;
+the ECO routes every net again.
+
+The scan enable nets
+~~~~~~~~~~~~~~~~~~~~
+
+After ``repair_design``, the ECO splits every net with more than 12 SE loads: the loads are halved along the longer
+side of their box until each part has 12 at most, and each part gets a BUFx4f at its centre (``insert_buffer``). The
+enable is constant in both modes (case analysis), so no path is timed through these buffers. On top-34's vt-stage
+database the split made 736 buffers on 190 nets in under a second, and the estimate at
+``u_free_queue/queue_index[19]`` fell from 254 to 65 ps.

@@ -1,6 +1,6 @@
 # Global routing trial on a placed top database: where the signal nets from the south strip to the north strip
 # cross the bank row, under one of the router settings below.
-#   openroad -threads 4 -exit -no_init scripts/bank_row_grt_trial.tcl
+#   openroad -threads 4 -exit -no_init runs/top34_bank_row_grt.tcl
 # with TRIAL_ODB (a placed or globally routed acc_top database), TRIAL_SETTING and TRIAL_OUT (a TSV of the crossing
 # nets) in the environment. Settings:
 #   stock      M2 to M7 at an adjustment of 0.25, as the route stage (flow/acc_top/pre_global_route.tcl)
