@@ -729,6 +729,19 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 7
      - 464 cells to SLVT, 5 slower, SLVT 23.75%
      - not read
+   * - top-35 ECO and threshold voltage stage
+     - acc_top
+     - 4
+     - ``make top-views`` at 32e2674 on top-34's route stage (the ECO's global route with M7 open over the banks, the
+       scan enable nets split), then the whole sign-off run ``signoff run signoff/acc_top.toml -j 8 --record``:
+       slack fails on setup and hold, electrical on 43 slew pins at SS
+     - +0.1 repaired (estimate), -75.7 routed (ECO's extraction), -26.2 after the stage (sign-off, SS, 9 endpoints)
+     - -1.60 routed, -0.07 after the stage (sign-off)
+     - +15.0 repaired, -31.5 routed (ECO's extraction), -22.6 at FF after the stage (sign-off, 129 endpoints)
+     - 0
+     - 0 after pass 7
+     - 736 scan enable buffers; SLVT 23.58%
+     - not read
 
 Records:
 
@@ -755,7 +768,10 @@ Records:
 - ``top33_build.rst``: top-33, strong launch flops, the free queue's take selected last and the half registers loaded
   in every cycle, and why they went back to a load flag of their own.
 - ``top34_build.rst``: both levels built again at HEAD, top-34's route stage and what it shows of the failing
-  classes, and the threshold voltage stage after the ECO tried on the route stage's database.
+  classes, and the threshold voltage stage after the ECO tried on the route stage's database, and top-34's slew pins and the
+  global router's closed M7 over the banks.
+- ``top35_build.rst``: top-35, the ECO with M7 open over the banks and the scan enable nets split, the threshold
+  voltage stage and the whole sign-off run after it.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
@@ -802,3 +818,6 @@ the commit that added it:
    * - ``half_load_equiv.sh``
      - d42799b (proves acc_top of each later commit, banks as black boxes, against 9de2b1f)
      - ``top33_build.rst``
+   * - ``top34_bank_row_grt.tcl``
+     - 768d70f, where it stood as ``scripts/bank_row_grt_trial.tcl``, on top-34's ``5_1_grt.odb``
+     - ``top34_build.rst``

@@ -29,17 +29,17 @@ acc_top,bench_read_rate_random,3.229
 acc_top,bench_write_rate_conflict_free,2
 acc_top,bench_write_rate_raw_all_banks,2
 acc_top,bench_write_rate_raw_one_bank,2
-acc_top,cell_area_um2,8388.69
+acc_top,cell_area_um2,8856.56
 acc_top,core_area_um2,274117
 acc_top,die_area_um2,275674
-acc_top,excepted_endpoints,548
+acc_top,excepted_endpoints,544
 acc_top,exceptions,22
-acc_top,hold_slack_ns,-0.002802
+acc_top,hold_slack_ns,-0.022642
 acc_top,max_delays_ns,0.943
 acc_top,multicycles,3
 acc_top,period_ns,0.943
-acc_top,power_mw,267.151
-acc_top,setup_slack_ns,-0.077487
-acc_top,synth_cells,55722
-acc_top,timed_endpoints,27489
-acc_top,wire_length_um,1.62403e+06
+acc_top,power_mw,279.579
+acc_top,setup_slack_ns,-0.026226
+acc_top,synth_cells,57160
+acc_top,timed_endpoints,31761
+acc_top,wire_length_um,1.59893e+06

@@ -8,15 +8,13 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
 **Release 1.0 has not been made, and acc_top is not signed off.** The bank gives SIGNOFF PASS with 29 checks
-(`signoff run signoff/acc_bank.toml` at f6da0c5, runs/top34_build.rst). `make signoff` on a clean checkout of 2dec964 fails acc_top
-on slack and electrical: setup misses by 59.7 ps at SS over 189 endpoints, recovery by 30.5 ps over 5 and hold by
-3.1 ps at FF over 5, and 535 pins exceed the slew limit at SS. Its record check failed on the read latency too, which
-is now recorded as 11 cycles. HEAD adds a threshold voltage stage after the ECO. On top-34, the same top rebuilt here
-with that stage, the sign-off command's slack and electrical checks leave setup at -18.9 ps over 4 endpoints, pass
-hold and recovery, and fail slew at 534 pins (runs/top34_build.rst). Each miss stands in
-`signoff/pending` with its figure and what limits it.
+(`signoff run signoff/acc_bank.toml` at f6da0c5, runs/top34_build.rst). The whole sign-off run of top-35, HEAD's top
+(`make top-views` at 32e2674, then `signoff run signoff/acc_top.toml -j 8 --record`, runs/top35_build.rst), ends
+with slack and electrical open (its record check failed only on the stale pending row, now removed): setup misses by 26.2 ps at SS over 9 endpoints of the allocator class, hold by 22.6 ps
+at FF over 129 endpoints and by 12.3 ps at TT over 4, and 43 pins exceed the slew limit at SS (534 on top-34, whose
+ECO routed with M7 closed over the banks). Each miss stands in `signoff/pending` with its figure and what limits it.
 
-![acc_top routed (top-32 after its ECO, not signed off), 1,217 x 227 um](runs/acc_top_routed.png)
+![acc_top routed (top-35 after its ECO and threshold voltage stage, from the flow's final report; not signed off), 1,217 x 227 um. The pink vertical wires over banks 3 and 4 are the nets across the bank row on M7](runs/acc_top_routed.png)
 
 The outline is the one frozen with the RTL (1,216.9 x 226.5 um, 5.37:1, see the plan, section RTL freeze). The RTL was
 frozen at commit 9f1cb1e; every later RTL change gives the report line that called for it.
@@ -40,17 +38,17 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Bank utilization | 52% | 52.0% routed, at the frozen outline 140.8 x 137.2 um | bank-13, `make bank-utilization` at 35789dd |
 | Vt mix, bank | SLVT at most 35% of cells | 7.13% of 42,865 cells | bank-13, `scripts/check_vt_mix.tcl` at 35789dd |
 | Scan shift, bank | every chain shifts | 4 of 4 chains on the ECO netlist | bank-13, `make scan-sim-bank` at 35789dd |
-| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-32 after its ECO) | `make -k own-checks` at 9de2b1f |
+| Withdrawn shape absent | no `fakeram_256x128` at any level | none in the final netlists and databases of both levels (top-35) | `make -k own-checks` at 32e2674 |
 | Outline | about 5.5:1, banks in one row, channels of 10 um at most | 1,216.9 x 226.5 um (5.37:1), channels of 9.9 um | top-11 |
 | Top timing at placement, slow corner | WNS no worse than -47 ps | top-34: -2.2 ps, TNS -2.9 ps | top-34, `make top-final` at f6da0c5 (runs/top34_build.rst) |
 | Top setup and hold after the clock tree | no negative slack | top-34: setup -12.7 ps, hold +10.9 ps with 2,537 hold buffers, +0.2 ps and hold +12.1 ps after global routing and its repair | top-34 at f6da0c5 |
 | Top clock skew over core registers and bank flops | balanced | top-34 after the tree: 79.6 ps at SS, 63.0 ps at FF, worst clock slew 60.3 ps | top-34 clock report |
-| Top routing | no overflow, no router violation | top-34: global routing 0 overflow, detailed routing 0 violations after pass 7 | top-34 at f6da0c5 |
+| Top routing | no overflow, no router violation | top-34: global routing 0 overflow, detailed routing 0 violations after pass 7; top-35's ECO: 0 violations after pass 7 | top-34 at f6da0c5; top-35 at 32e2674 |
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized, ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,928 synthesized at the top (top-33) | signoff size figures of bank-13, top-33's synthesis |
-| Vt mix, top | SLVT at most 35% of cells | 23.13% of 67,523 cells in top-32 after its ECO | top-32, `make -k own-checks` at 9de2b1f |
-| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-32's ECO netlist with the bank's ECO netlist | `make -k own-checks` at 9de2b1f |
-| Top sign-off | SIGNOFF PASS | top-34 after its ECO and the threshold voltage stage, slack and electrical checks alone: setup -18.9 ps over 4 endpoints at SS, hold and recovery pass, 534 slew pins at SS; without the stage (2dec964) setup -59.7 ps over 189 endpoints, recovery -30.5 ps over 5, hold -3.1 ps over 5 at FF, 535 slew pins | top-34: `make top-views` with ab03456's flow, then `signoff run signoff/acc_top.toml -j 6 --only slack,electrical` on the stage's database (runs/top34_build.rst); 2dec964: `make signoff` on a clean checkout (its summary lines) |
-| Flat timing across the hierarchy | no negative slack | top-32 after its ECO: fails 3 of 4 sessions, setup -100.3 ps (func, slow; -42.1 ps register to register), hold -10.6 ps (fast, both modes) | `make -k own-checks` at 9de2b1f (runs/top32_build.rst) |
+| Vt mix, top | SLVT at most 35% of cells | 23.58% of 70,481 cells in top-35 after its threshold voltage stage | top-35, `make -k own-checks` at 32e2674 |
+| Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-35's final netlist with the bank's ECO netlist | `make -k own-checks` at 32e2674 |
+| Top sign-off | SIGNOFF PASS | top-35: OPEN on slack and electrical; setup -26.2 ps over 9 endpoints at SS, hold -22.6 ps over 129 endpoints at FF and -12.3 ps over 4 at TT, 43 slew pins at SS (top-34: setup -18.9 ps over 4, hold passing, 534 slew pins) | top-35: `make top-views` at 32e2674, then `signoff run signoff/acc_top.toml -j 8 --record` (runs/top35_build.rst) |
+| Flat timing across the hierarchy | no negative slack | top-35: fails 3 of 4 sessions, setup -41.1 ps (func, slow, register to register), hold -22.3 ps (fast, both modes); shift slow passes | `make -k own-checks` at 32e2674 (runs/top35_build.rst) |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
 Timing at placement rests on ideal clocks and placement-estimated wires. The open items stand in `signoff/pending`.
@@ -60,18 +58,18 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_bank: bank-13, built from the committed files, gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold
   +6.5 ps, the record's 23 figures repeated exactly (runs/top34_build.rst). Scan shift, Vt mix and utilization pass
   on the databases of its rebuild at 35789dd.
-- acc_top: top-34, 2dec964's design and flow rebuilt here with HEAD's threshold voltage stage after the ECO
-  (`flow/acc_top/vt_swap.tcl`), misses setup by 18.9 ps at 4 endpoints of the allocator class and fails slew at 534
-  pins at SS in the sign-off command's slack and electrical checks; hold and recovery pass. Without the stage, the
-  same layout fails setup by 59.7 ps over 189 endpoints, recovery and hold (`make signoff` on a clean checkout of
-  2dec964). No whole sign-off run of top-34 has been made (runs/top34_build.rst).
+- acc_top: top-35, top-34's route stage with HEAD's ECO (M7 open over the banks in its global route, the scan
+  enable nets split to 12 SE loads a buffer) and threshold voltage stage, ends its whole sign-off run with slack
+  and electrical open (runs/top35_build.rst): setup misses by 26.2 ps at 9 endpoints of the allocator class, hold by
+  22.6 ps at FF over 129 endpoints, and 43 pins exceed the slew limit at SS. Top-34, whose ECO routed with M7 closed
+  over the banks, missed setup at 4 endpoints, passed hold and failed slew at 534 pins.
 - Open, each with its figure and cause in `signoff/pending`:
-  - The allocators behind the banks' `place_base`: 4 endpoints at -18.9 ps on top-34, whose cells are all SLVT
+  - The allocators behind the banks' `place_base`: 9 endpoints at -26.2 ps on top-35, whose cells are all SLVT
     already.
-  - Slew on the nets across the bank row, which span at least 137 um without room for a repeater, and on nets that
-    one buffer drives to two or three banks.
-  - Flat timing, which fails 3 of 4 sessions on top-32 after its ECO.
-  - The record's layout figures, which are top-25's until a sign-off run on HEAD's layout records them.
+  - Hold after the ECO: it repairs on the route stage's extraction and then routes every net again, clocks too; on
+    top-35 the ingest ports' hold into `u_ingest` and a pair of clock taps in `u_regs` miss at FF.
+  - Slew on nets across the bank row whose pins stand at the centre channel's mouth, and on long strip nets.
+  - Flat timing, which fails on top-35 at setup (func, slow) and hold (fast).
   - Mutant 9 of the top draw, which no bench run reaches.
 
 ## Using it
