@@ -47,7 +47,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized, ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,928 synthesized at the top (top-33) | signoff size figures of bank-13, top-33's synthesis |
 | Vt mix, top | SLVT at most 35% of cells | 23.58% of 70,481 cells in top-35 after its threshold voltage stage | top-35, `make -k own-checks` at 32e2674 |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-35's final netlist with the bank's ECO netlist | `make -k own-checks` at 32e2674 |
-| Top sign-off | SIGNOFF PASS | top-35: OPEN on slack and electrical; setup -26.2 ps over 9 endpoints at SS, hold -22.6 ps over 129 endpoints at FF and -12.3 ps over 4 at TT, 43 slew pins at SS (top-34: setup -18.9 ps over 4, hold passing, 534 slew pins) | top-35: `make top-views` at 32e2674, then `signoff run signoff/acc_top.toml -j 8 --record` (runs/top35_build.rst) |
+| Top sign-off | SIGNOFF PASS | top-35: slack and electrical open, record failed only on a stale pending row (removed); setup -26.2 ps over 9 endpoints at SS, hold -22.6 ps over 129 endpoints at FF and -12.3 ps over 4 at TT, 43 slew pins at SS (top-34: setup -18.9 ps over 4, hold passing, 534 slew pins) | top-35: `make top-views` at 32e2674, then `signoff run signoff/acc_top.toml -j 8 --record` (runs/top35_build.rst) |
 | Flat timing across the hierarchy | no negative slack | top-35: fails 3 of 4 sessions, setup -41.1 ps (func, slow, register to register), hold -22.3 ps (fast, both modes); shift slow passes | `make -k own-checks` at 32e2674 (runs/top35_build.rst) |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
