@@ -134,3 +134,24 @@ check-sdc-batch-fails:
 	  > $(CHECKS_WORK)/sdc_batch_fails.log 2>&1
 	cat $(CHECKS_WORK)/sdc_batch_fails.log
 	grep -q "^sdc_batch: FAIL, 2 of 2 constraint files" $(CHECKS_WORK)/sdc_batch_fails.log
+
+# CLOCK UNCERTAINTY FOR BOTH CHECKS
+# An uncertainty on a pin or clock replaces the clock's for setup and hold alike, so each object given one must be
+# given both.
+SDC_UNCERTAINTY_FILES = $(addprefix $(CHECKS_ROOT)/flow/, acc_top/func.sdc acc_top/shift.sdc acc_top/post_cts.tcl \
+                          acc_bank/flow.sdc acc_bank/func.sdc acc_bank/shift.sdc acc_bank/views.sdc)
+
+.PHONY: check-sdc-uncertainty check-sdc-uncertainty-fails
+
+check-sdc-uncertainty:
+	$(CHECKS_ROOT)/scripts/check_sdc_uncertainty.py $(SDC_UNCERTAINTY_FILES)
+
+# A copy of the top's func constraints without the setup uncertainty at the banks' clock pins must fail.
+check-sdc-uncertainty-fails:
+	mkdir -p $(CHECKS_WORK)
+	grep -v '^set_clock_uncertainty -setup .*u_bank' $(CHECKS_ROOT)/flow/acc_top/func.sdc > $(CHECKS_WORK)/func_hold_only.sdc
+	! cmp -s $(CHECKS_ROOT)/flow/acc_top/func.sdc $(CHECKS_WORK)/func_hold_only.sdc
+	! $(CHECKS_ROOT)/scripts/check_sdc_uncertainty.py $(CHECKS_WORK)/func_hold_only.sdc \
+	  > $(CHECKS_WORK)/sdc_uncertainty_fails.log 2>&1
+	cat $(CHECKS_WORK)/sdc_uncertainty_fails.log
+	grep -q "u_bank\*/clk\] has no setup uncertainty" $(CHECKS_WORK)/sdc_uncertainty_fails.log

@@ -5,7 +5,7 @@
 # stamp, so the floorplan check waits for the early check instead of reading a half-written stamp.
 CI_STEPS := ci-bench ci-model ci-bank-place ci-top-synth \
             ci-early-bank:ci-bank-place ci-early-top:ci-top-synth ci-floorplan:ci-early-bank \
-            ci-withdrawn:ci-bank-place,ci-top-synth ci-sdc-batch ci-bench-batch8
+            ci-withdrawn:ci-bank-place,ci-top-synth ci-sdc-batch ci-sdc-uncertainty ci-bench-batch8
 BANK_PLACED := build/acc_bank/results/asap7/acc_bank/base/3_place.odb
 TOP_SYNTH := build/acc_top/results/asap7/acc_top/base/1_2_yosys.v
 
@@ -43,5 +43,7 @@ ci-floorplan: bank-place
 ci-withdrawn: check-withdrawn check-withdrawn-fails
 
 ci-sdc-batch: check-sdc-batch check-sdc-batch-fails
+
+ci-sdc-uncertainty: check-sdc-uncertainty check-sdc-uncertainty-fails
 
 ci-bench-batch8: bench-batch8

@@ -78,9 +78,9 @@ foreach bank $banks {
 set ::clock_tree_built 1
 read_sdc [input_file FLAT_SDC]
 set_propagated_clock [all_clocks]
-# Remove the mode's extra hold uncertainty at the banks' clock pins. It covers what the bank views leave out,
-# and the flat netlist times those flops directly.
-unset_clock_uncertainty -hold [get_pins u_bank*/clk]
+# Remove the mode's uncertainty at the banks' clock pins, so that the clock's own applies there. Its extra hold
+# covers what the bank views leave out, and the flat netlist times those flops directly.
+unset_clock_uncertainty [get_pins u_bank*/clk]
 
 # ANNOTATION
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

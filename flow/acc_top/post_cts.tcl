@@ -4,10 +4,12 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Until the ECO times the extracted wires, hold into the banks gets 25 ps more at their clock pins. The trunk reaches
-# them on long M6 wires whose coupling the estimates leave out: on top-25 the banks' clock pins came 340 to 345 ps
-# late at FF on global-routing estimates and 364 to 381 ps on the extracted wires, while the top's own registers moved
-# by -3 to +12 ps, and hold into u_bank4 that the route stage read at +36 ps was -2.8 ps at sign-off.
+# Until the ECO times the extracted wires, hold into the banks gets 25 ps more at their clock pins, and setup keeps
+# the clock's 30 ps there. The trunk reaches them on long M6 wires whose coupling the estimates leave out: on top-25
+# the banks' clock pins came 340 to 345 ps late at FF on global-routing estimates and 364 to 381 ps on the extracted
+# wires, while the top's own registers moved by -3 to +12 ps, and hold into u_bank4 that the route stage read at
+# +36 ps was -2.8 ps at sign-off.
+set_clock_uncertainty -setup 30 [get_pins u_bank*/clk]
 set_clock_uncertainty -hold 39 [get_pins u_bank*/clk]
 
 # LEAVES

@@ -5,7 +5,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 # The banks' fast view states each input's hold without the 5% derate and at zero slew. At u_bank4/gnt_read it
 # asks 95.1 ps where flat timing through the bank's own netlist needs 99.1 ps (top-25 with bank-13), so hold into
-# the banks is checked with 6 ps more at their clock pins.
+# the banks is checked with 6 ps more at their clock pins. An uncertainty on a pin replaces the clock's for both
+# checks, so the pins state setup too, at the clock's 30 ps.
+set_clock_uncertainty -setup 30 [get_pins u_bank*/clk]
 set_clock_uncertainty -hold 14 [get_pins u_bank*/clk]
 
 # DERATES

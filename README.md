@@ -103,7 +103,9 @@ bank, 1.5% at the top); the project has no IR script of its own, since that woul
 - `model/`: the Python reference model and the Murphi models. `tests/cases/` holds the vectors that the model writes.
 - `flow/`: constraints by mode and the ORFS configuration and hooks of each level; `flow/common/` has the scan swap
   and stitch, `flow/acc_bank/eco.tcl` and `flow/acc_top/eco.tcl` the levels' ECOs, and `flow/acc_top/vt_swap.tcl` the
-  top's threshold voltage swaps on the ECO's routed database.
+  top's threshold voltage swaps on the ECO's routed database. A clock uncertainty on a pin replaces the clock's for
+  setup and hold alike, so each object that the constraints give one is given both; `make check-sdc-uncertainty`
+  (in CI) reads the constraint files of both levels and the top's constraints after the clock tree for that.
 - `scripts/`: the kit set-up script and the project's own checks.
 - `signoff/`: the sign-off configuration of each level, the specification's limits and the pending list.
 - `runs/`: the table of runs, the routed top's picture from the flow's final report (`acc_top_routed.png`), a record
