@@ -79,7 +79,9 @@ set ::clock_tree_built 1
 read_sdc [input_file FLAT_SDC]
 set_propagated_clock [all_clocks]
 # Remove the mode's uncertainty at the banks' clock pins, so that the clock's own applies there. Its extra hold
-# covers what the bank views leave out, and the flat netlist times those flops directly.
+# covers what the bank views leave out, and the flat netlist times those flops directly. Here the pins are
+# hierarchical, and in a two-flop test with a hierarchical pin this OpenSTA applied no uncertainty set on such a
+# pin, before or after the removal, so the removal states the intent rather than changing a figure.
 unset_clock_uncertainty [get_pins u_bank*/clk]
 
 # ANNOTATION
