@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, newest last. Timing is at the slow corner with 30 ps of setup uncertainty and 5%
 derates. Placement timing uses ideal clocks and placement-estimated wires, and every SRAM path in it rests on the
-typical-only fakeram views, so those figures are estimates. Cells exclude taps, endcaps and fill.
+typical-only fakeram views, so those figures are estimates. Up to top-35 the top's constraints gave the banks' clock
+pins hold uncertainty alone, so paths into the banks were timed for setup with none. Cells exclude taps, endcaps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -742,6 +743,20 @@ typical-only fakeram views, so those figures are estimates. Cells exclude taps, 
      - 0 after pass 7
      - 736 scan enable buffers; SLVT 23.58%
      - not read
+   * - top-36
+     - acc_top
+     - 4
+     - both levels built again at a80d031 (setup uncertainty at the banks' clock pins), ``make bank-views top-views``,
+       then ``signoff run --only slack,electrical`` on the route stage and on the final database: both fail, 70 slew
+       pins at SS on the final database
+     - -4.95 placed, +0.01 after the tree, -58.7 routed (sign-off, SS, 174 endpoints), -52.0 after the ECO
+       (extraction), -25.2 after the stage (sign-off, SS, 53 endpoints)
+     - -0.009 placed, -3.19 routed, -0.80 after the stage (sign-off)
+     - +11.2 after the tree (799 hold buffers), -20.4 routed at FF, -1.8 at FF after the stage (sign-off, 1 endpoint)
+     - 0
+     - 0 after pass 9; ECO 0 after pass 10
+     - 709 scan enable buffers; SLVT 23.37%
+     - 6,821 at synthesis
 
 Records:
 
@@ -772,6 +787,8 @@ Records:
   global router's closed M7 over the banks.
 - ``top35_build.rst``: top-35, the ECO with M7 open over the banks and the scan enable nets split, the threshold
   voltage stage and the whole sign-off run after it.
+- ``top36_build.rst``: top-36, both levels built again with setup uncertainty at the banks' clock pins, and the
+  sign-off command's slack and electrical checks on its route stage and final database.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:

@@ -8,11 +8,13 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
 **Release 1.0 has not been made, and acc_top is not signed off.** The bank gives SIGNOFF PASS with 29 checks
-(`signoff run signoff/acc_bank.toml` at f6da0c5, runs/top34_build.rst). The whole sign-off run of top-35, HEAD's top
-(`make top-views` at 32e2674, then `signoff run signoff/acc_top.toml -j 8 --record`, runs/top35_build.rst), ends
-with slack and electrical open (its record check failed only on the stale pending row, now removed): setup misses by 26.2 ps at SS over 9 endpoints of the allocator class, hold by 22.6 ps
-at FF over 129 endpoints and by 12.3 ps at TT over 4, and 43 pins exceed the slew limit at SS (534 on top-34, whose
-ECO routed with M7 closed over the banks). Each miss stands in `signoff/pending` with its figure and what limits it.
+(`signoff run signoff/acc_bank.toml` at f6da0c5, runs/top34_build.rst). The top's constraints give the banks' clock
+pins 30 ps of setup uncertainty beside their hold uncertainty; before cefcee5 they gave hold alone, which OpenSTA
+times as no setup uncertainty there. Top-36, both levels built again with them (`make bank-views top-views` at
+a80d031, runs/top36_build.rst), was read by the sign-off command's slack and electrical checks alone (no whole
+sign-off run): setup misses by 25.2 ps at SS over 53 endpoints (43 in `u_ingest`, 10 of the allocator class), hold
+by 1.8 ps at FF at 1 endpoint, and 70 pins exceed the slew limit at SS. No path into a bank fails. Each miss stands
+in `signoff/pending` with its figure and what limits it.
 
 ![acc_top routed (top-35 after its ECO and threshold voltage stage, from the flow's final report; not signed off), 1,217 x 227 um. The pink vertical wires over banks 3 and 4 are the nets across the bank row on M7](runs/acc_top_routed.png)
 
@@ -47,7 +49,7 @@ frozen at commit 9f1cb1e; every later RTL change gives the report line that call
 | Cells | planned about 34,000 a bank and 56,000 at the top when synthesized, ceilings 68,000 and 112,000 | 33,602 synthesized and 42,865 routed a bank (bank-13), 55,928 synthesized at the top (top-33) | signoff size figures of bank-13, top-33's synthesis |
 | Vt mix, top | SLVT at most 35% of cells | 23.58% of 70,481 cells in top-35 after its threshold voltage stage | top-35, `make -k own-checks` at 32e2674 |
 | Scan shift, top | every chain shifts | 37 of 37 chains (longest 2,239 flops) on top-35's final netlist with the bank's ECO netlist | `make -k own-checks` at 32e2674 |
-| Top sign-off | SIGNOFF PASS | top-35: slack and electrical open, record failed only on a stale pending row (removed); setup -26.2 ps over 9 endpoints at SS, hold -22.6 ps over 129 endpoints at FF and -12.3 ps over 4 at TT, 43 slew pins at SS (top-34: setup -18.9 ps over 4, hold passing, 534 slew pins) | top-35: `make top-views` at 32e2674, then `signoff run signoff/acc_top.toml -j 8 --record` (runs/top35_build.rst) |
+| Top sign-off | SIGNOFF PASS | top-36: slack and electrical checks alone, both open: setup -25.2 ps over 53 endpoints at SS, hold -1.8 ps over 1 at FF, 70 slew pins at SS; the other checks not run. Top-35's whole run (setup into the banks timed without uncertainty): setup -26.2 ps over 9, hold -22.6 ps over 129 at FF, 43 slew pins | top-36: `make bank-views top-views` at a80d031, then `signoff run signoff/acc_top.toml --only slack,electrical -j 8` (runs/top36_build.rst); top-35: runs/top35_build.rst |
 | Flat timing across the hierarchy | no negative slack | top-35: fails 3 of 4 sessions, setup -41.1 ps (func, slow, register to register), hold -22.3 ps (fast, both modes); shift slow passes | `make -k own-checks` at 32e2674 (runs/top35_build.rst) |
 
 Figures on paths through the SRAMs rest on the typical-only fakeram views with a 10% derate, so they are estimates.
@@ -58,16 +60,15 @@ Timing at placement rests on ideal clocks and placement-estimated wires. The ope
 - acc_bank: bank-13, built from the committed files, gives SIGNOFF PASS with 29 checks, setup +15.7 ps and hold
   +6.5 ps, the record's 23 figures repeated exactly (runs/top34_build.rst). Scan shift, Vt mix and utilization pass
   on the databases of its rebuild at 35789dd.
-- acc_top: top-35, top-34's route stage with HEAD's ECO (M7 open over the banks in its global route, the scan
-  enable nets split to 12 SE loads a buffer) and threshold voltage stage, ends its whole sign-off run with slack
-  and electrical open (runs/top35_build.rst): setup misses by 26.2 ps at 9 endpoints of the allocator class, hold by
-  22.6 ps at FF over 129 endpoints, and 43 pins exceed the slew limit at SS. Top-34, whose ECO routed with M7 closed
-  over the banks, missed setup at 4 endpoints, passed hold and failed slew at 534 pins.
+- acc_top: top-36, built again from the committed files with setup uncertainty at the banks' clock pins, reads in
+  sign-off's slack and electrical checks setup -25.2 ps at 53 endpoints, hold -1.8 ps at 1 and 70 slew pins at SS
+  (runs/top36_build.rst). Its whole sign-off run and the own checks have not been run. The rows below on top-35 and
+  top-34 come from constraints that timed setup into the banks without uncertainty.
 - Open, each with its figure and cause in `signoff/pending`:
-  - The allocators behind the banks' `place_base`: 9 endpoints at -26.2 ps on top-35, whose cells are all SLVT
-    already.
+  - Setup on top-36: 43 endpoints in `u_ingest` behind `u_bank7/buf_ready` and 10 of the allocators behind the
+    banks' `place_base`, -25.2 ps at worst, whose cells are SLVT already.
   - Hold after the ECO: it repairs on the route stage's extraction and then routes every net again, clocks too; on
-    top-35 the ingest ports' hold into `u_ingest` and a pair of clock taps in `u_regs` miss at FF.
+    top-36 one endpoint in `u_sched` misses by 1.8 ps at FF (top-35: 129).
   - Slew on nets across the bank row whose pins stand at the centre channel's mouth, and on long strip nets.
   - Flat timing, which fails on top-35 at setup (func, slow) and hold (fast).
   - Mutant 9 of the top draw, which no bench run reaches.
