@@ -21,5 +21,7 @@ signoff: signoff-bank signoff-top own-checks
 signoff-bank: bank-views
 	signoff run signoff/acc_bank.toml -j 8 --out build/signoff/acc_bank
 
-signoff-top: top-views
+# The top's levels check needs the bank's own run, and the top's power counts each bank copy with that run's
+# figure, so the bank is judged first.
+signoff-top: top-views signoff-bank
 	signoff run signoff/acc_top.toml -j 8 --out build/signoff/acc_top
