@@ -747,8 +747,9 @@ pins hold uncertainty alone, so paths into the banks were timed for setup with n
      - acc_top
      - 4
      - both levels built again at a80d031 (setup uncertainty at the banks' clock pins), ``make bank-views top-views``,
-       then ``signoff run --only slack,electrical`` on the route stage and on the final database: both fail, 70 slew
-       pins at SS on the final database
+       then ``signoff run --only slack,electrical`` on the route stage, and the whole sign-off runs of both levels
+       with ``--record`` at 0d024a1 on the final databases: bank SIGNOFF PASS, top SIGNOFF OPEN (slack, electrical;
+       70 slew pins at SS)
      - -4.95 placed, +0.01 after the tree, -58.7 routed (sign-off, SS, 174 endpoints), -52.0 after the ECO
        (extraction), -25.2 after the stage (sign-off, SS, 53 endpoints)
      - -0.009 placed, -3.19 routed, -0.80 after the stage (sign-off)
@@ -787,8 +788,9 @@ Records:
   global router's closed M7 over the banks.
 - ``top35_build.rst``: top-35, the ECO with M7 open over the banks and the scan enable nets split, the threshold
   voltage stage and the whole sign-off run after it.
-- ``top36_build.rst``: top-36, both levels built again with setup uncertainty at the banks' clock pins, and the
-  sign-off command's slack and electrical checks on its route stage and final database.
+- ``top36_build.rst``: top-36, both levels built again with setup uncertainty at the banks' clock pins, the sign-off
+  command's slack and electrical checks on its route stage, the whole sign-off runs of both levels, the slew pins by
+  net and the project's own checks.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:
@@ -838,3 +840,6 @@ the commit that added it:
    * - ``top34_bank_row_grt.tcl``
      - 768d70f, where it stood as ``scripts/bank_row_grt_trial.tcl``, on top-34's ``5_1_grt.odb``
      - ``top34_build.rst``
+   * - ``top36_slew_nets.tcl``
+     - the commit that added it, on top-36's final database, with the pins of sign-off's slew report in a file
+     - ``top36_build.rst``

@@ -101,5 +101,76 @@ sign-off run, which did not fit in the time left; no --record):
 - slew over the limit at 70 pins at SS, 44 at TT and 43 at FF in both modes, worst
   ``u_ingest/queue_relay_index[120]`` at 0.514 ns against 0.32 ns.
 
-Not run on top-36: the whole sign-off run (drc, lvs, record and the rest), the project's own checks (scan shift, Vt
-mix, flat timing, pin straps), and the classification of the slew pins by net.
+The whole sign-off runs
+-----------------------
+
+Both levels were then judged whole with ``--record`` on the same databases, at 0d024a1 with the pending list that
+this record's commit holds (every stage reported its inputs unchanged under ``make bank-views top-views``):
+
+- ``signoff run signoff/acc_bank.toml -j 4 --record`` (30 min, peak 8.0 GB): SIGNOFF PASS, 28 checks, record not
+  compared (its 21 figures written). Setup +15.7 ps and hold +6.5 ps, 42,865 cells and 6,651 um2 as on bank-13;
+  power 30.77 mW (30.29 recorded before), the random read rate 3.229 (3.252 before, ingest idle); IR drop 0.48% (VSS)
+  and 0.45% (VDD); drc on 42 of 210 windows; coverage 99.5% of lines and 98.6% of branches; mutants 28 of 30 and 17 of
+  20 (survivors 14, 27, 101, 104 and 108).
+- ``signoff run signoff/acc_top.toml -j 8 --record``, first attempt (1 h 22 min, peak 24.0 GB), started beside the
+  bank's run: SIGNOFF FAIL on two items of the run itself. The top read the bank's sign-off folder at its start,
+  before the bank's run had written a report there, so levels failed (``no run of its own has judged this GDS``) and
+  the power check counted no bank copy (33.41 mW, against 279.6 mW recorded for top-35 with the banks counted). And a
+  pending row ``acc_top:record``, added for the run because the committed record held top-35's hold figure, failed
+  because a run with ``--record`` compares nothing. Its figures were not kept. The Makefile now runs the bank's
+  sign-off ahead of the top's.
+- ``signoff run signoff/acc_top.toml -j 8 --record`` again, once the bank's report stood, without that row:
+  SIGNOFF OPEN, 27 checks pass, slack and electrical open, record not compared (1 h 17 min, peak 24.3 GB). Levels
+  passes on the bank's run, and power counts each bank copy with its run's 30.77 mW: 279.57 mW. Its 23 figures
+  replace top-35's in ``runs/signoff.csv``: hold -1.798 ps (-22.642 before), setup -25.219 ps (-26.226), cell area
+  8,862.61 um2 (8,856.56), wire 1.607 m (1.599), power 279.575 mW (279.579); 31,761 timed and 544 excepted
+  endpoints, 57,160 synthesized cells. Drc ran on 562 of 2,806 windows; IR drop 0.61% (VDD and VSS); coverage 99.7%
+  of lines and 99.0% of branches; mutants 27 of 30 and 20 of 20 (survivors 5, 9 and 19).
+
+The slack and electrical items repeat the figures above. The 70 slew pins at SS lie on 52 nets
+(``runs/top36_slew_nets.tcl`` on the final database, which gives each net's driver, sinks, span and wire by layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Pins over
+     - What they are
+   * - 29
+     - 29
+     - single-sink nets from the strip south of the banks (y about 50 um) to ``u_ingest/queue_relay_index`` and two
+       of its buffers in the north strip (y about 192 um), at x = 602 to 666 um, each driven by a ``BUFx16f`` and
+       145 to 205 um long, mostly on M3 (M5 for five): the centre channel's nets across the bank row
+   * - 21
+     - 24
+     - nets of 145 to 225 um along the strips: 17 driven by ``BUFx3``, 2 by ``BUFx16f`` on M2, one each by ``BUFx5``
+       and ``BUFx2``; 10 of them into ``u_return`` (``data`` and one select net of 4 pins)
+   * - 1
+     - 13
+     - a ``u_ingest`` net of 30 sinks behind a ``BUFx5``, 147 um
+   * - 1
+     - 4
+     - the output of the scan flop ``half_data[451]`` (``SDFHx1``), 95 um to three sinks, one of them an allocator's
+       scan input
+
+The project's own checks
+------------------------
+
+``make -k own-checks`` at 0d024a1 on the same databases (beside the sign-off runs): scan shift passes at both levels
+(4 of 4 chains in the bank's ECO netlist, 37 of 37 at the top, longest 2,239 flops); Vt mix passes (bank 7.13% SLVT of
+42,865 cells, top 23.37% of 70,297); no ``fakeram_256x128`` in the final netlists and databases; bank utilization
+52.0% and every floorplan item passes; 3,952 bank pins on M6 keep 0.128 um from the 242 M7 straps. Flat timing fails
+3 of 4 sessions:
+
+.. code-block:: text
+
+   flat_timing: mode func corner slow: worst setup slack -57.3 ps, worst hold slack 21.3 ps
+   flat_timing: mode func corner slow: register to register: worst setup slack -47.0 ps, worst hold slack 21.3 ps
+   flat_timing: mode func corner fast: worst setup slack 169.7 ps, worst hold slack -1.8 ps
+   flat_timing: mode shift corner slow: worst setup slack 246.9 ps, worst hold slack 25.6 ps
+   flat_timing: mode shift corner fast: worst setup slack 477.6 ps, worst hold slack -1.8 ps
+
+The worst setup path in func at the slow corner starts at the input ``ing_valid`` and ends at
+``u_ingest/head_batch[3]``; the hold misses are ``u_sched/wait_count[16]`` into ``wait_count[17]``, the endpoint that
+sign-off's slack check also fails.
+
