@@ -749,7 +749,7 @@ pins hold uncertainty alone, so paths into the banks were timed for setup with n
      - both levels built again at a80d031 (setup uncertainty at the banks' clock pins), ``make bank-views top-views``,
        then ``signoff run --only slack,electrical`` on the route stage, and the whole sign-off runs of both levels
        with ``--record`` at 0d024a1 on the final databases: bank SIGNOFF PASS, top SIGNOFF OPEN (slack, electrical;
-       70 slew pins at SS)
+       70 slew pins at SS); ``make -k -j2 signoff`` on a clean clone of a3c2c2a gave the same verdicts, record passing
      - -4.95 placed, +0.01 after the tree, -58.7 routed (sign-off, SS, 174 endpoints), -52.0 after the ECO
        (extraction), -25.2 after the stage (sign-off, SS, 53 endpoints)
      - -0.009 placed, -3.19 routed, -0.80 after the stage (sign-off)
@@ -790,7 +790,7 @@ Records:
   voltage stage and the whole sign-off run after it.
 - ``top36_build.rst``: top-36, both levels built again with setup uncertainty at the banks' clock pins, the sign-off
   command's slack and electrical checks on its route stage, the whole sign-off runs of both levels, the slew pins by
-  net and the project's own checks.
+  net, the project's own checks and make signoff on a clean clone.
 
 One-off scripts of earlier trials stay in runs/ only where a record cites them. Each ran outside the flow's stamps at
 the commit that added it:

@@ -174,3 +174,13 @@ The worst setup path in func at the slow corner starts at the input ``ing_valid`
 ``u_ingest/head_batch[3]``; the hold misses are ``u_sched/wait_count[16]`` into ``wait_count[17]``, the endpoint that
 sign-off's slack check also fails.
 
+make signoff on a clean clone
+-----------------------------
+
+``make -k -j2 signoff`` on a clean clone of a3c2c2a (the commit that holds the renewed record and pending list), with
+the stage cache linked as ``build`` (1 h 49 min, peak 25.0 GB): every stage of both levels reported its inputs
+unchanged; the bank ended SIGNOFF PASS (28 checks, record 23 of 23 items), then the top SIGNOFF OPEN (27 checks pass,
+slack and electrical open under their pending rows, record 25 of 25 items, levels on the bank's run of the same
+make); lock had nothing to compare beside a clone (N/A at both levels). The own checks repeated the figures above, and
+make exited 2 on flat timing alone, which stays open in the pending list.
+

@@ -7,14 +7,15 @@ edge. Eight `acc_bank` partitions stand in one row, each with four `fakeram_256x
 `fakeram7_256x32` header macro, on ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C). The residual store is rebanked from
 the withdrawn 256x128 shape onto four 256x64 macros a bank (doc, Rebanked memory map).
 
-**Release 1.0 has not been made, and acc_top is not signed off.** Both levels below are the layout that the
-committed files build (`make bank-views top-views`; built at a80d031 and called top-36 in the run records, whose
-later commits change no stage's input). The bank gives SIGNOFF PASS with 28 checks (`signoff run
-signoff/acc_bank.toml -j 4 --record`). The top's whole sign-off run (`signoff run signoff/acc_top.toml -j 8
---record`) ends SIGNOFF OPEN: 27 checks pass; slack misses setup by 25.2 ps at SS over 53 endpoints (43 in
-`u_ingest`, 10 of the allocator class) and hold by 1.8 ps at FF at 1 endpoint, and electrical finds 70 pins over the
-slew limit at SS. No path into a bank fails. Each miss stands in `signoff/pending` with its figure and
-what limits it (runs/top36_build.rst).
+**Release 1.0 has not been made, and acc_top is not signed off.** Both levels below are the layout that the committed
+files build (`make bank-views top-views`; built at a80d031 and called top-36 in the run records, whose later commits
+change no stage's input). The bank gives SIGNOFF PASS with 28 checks (`signoff run signoff/acc_bank.toml -j 4
+--record`). The top's whole sign-off run (`signoff run signoff/acc_top.toml -j 8 --record`) ends SIGNOFF OPEN: 27
+checks pass; slack misses setup by 25.2 ps at SS over 53 endpoints (43 in `u_ingest`, 10 of the allocator class) and
+hold by 1.8 ps at FF at 1 endpoint, and electrical finds 70 pins over the slew limit at SS. No path into a bank fails.
+`make -k -j2 signoff` on a clean clone of a3c2c2a, with the stage cache linked, ends the bank SIGNOFF PASS and the top
+SIGNOFF OPEN, the record check passing at both levels; make exits 2 on flat timing, the project's own check that stays
+open. Each miss stands in `signoff/pending` with its figure and what limits it (runs/top36_build.rst).
 
 ![acc_top routed (top-36 after its ECO and threshold voltage stage, from the flow's final report; not signed off), 1,217 x 227 um. The pink vertical wires over banks 3 and 4 are the nets across the bank row on M7](runs/acc_top_routed.png)
 
